@@ -1,0 +1,465 @@
+Chirp acquisition engine specification
+======================================
+
+The chirp acquisition engine finds chirp-spread (LoRa-type) preambles in the
+eight 500 kHz uplink channels of a LEO satellite IoT gateway. The channelizer
+delivers each channel's samples as symbol-length blocks. Every complete block
+is dechirped twice, once for up-chirps and once for down-chirps. Each copy is
+transformed, squared and added into that channel's noncoherent sums. A peak
+of the down-chirp sums that persists from one block to the next is paired with
+each peak of the up-chirp sums of the same block, and every pair whose Doppler
+lies in the programmed window becomes a report with channel, timing, Doppler,
+score and block number.
+
+The design is one flat level, ``chirp_acq``, in IHP SG13G2. It holds about
+31,000 standard cells and nine SRAM macros and runs at 115 MHz at the slow
+corner (1.08 V, 125 C) with the aging derate applied. Ports and registers are
+given in the interface specification (``doc/interface.rst``).
+
+Main parameters
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - name
+     - value
+     - meaning
+   * - ``N``
+     - 2^SF, 128 to 512
+     - points of a spectrum, samples of a block
+   * - ``SF``
+     - 7, 8 or 9
+     - spreading factor, register ``SPREAD``
+   * - ``K``
+     - 8 (parameter ``CANDIDATES``, 4 to 16)
+     - candidates kept per spectrum, pair evaluators
+   * - ``M``
+     - 2 to 8
+     - symbols combined in a sum, register ``SYMBOLS``
+   * - ``W``
+     - 0 to 127 bins
+     - Doppler window half-width, register ``WINDOW``
+   * - ``G``
+     - 0 to 255 bins
+     - timing guard, register ``GUARD``
+   * - ``T``
+     - 0 to 255, in sixteenths
+     - threshold factor over the mean bin, register ``THRESHOLD``
+   * - ``P``
+     - 0 to 63
+     - power scale shift, register ``POWER_SHIFT``
+
+Numbers are two's complement where signed. ``a >> b`` is an arithmetic shift
+to the right, which rounds toward minus infinity. ``R(x)`` rounds half away
+from zero. ``mod`` gives a result in ``[0, modulus)``.
+
+Data path
+---------
+
+Blocks
+~~~~~~
+
+A block is the run of accepted samples from the first sample after the
+previous ``smp_last`` (or after reset) up to and including the next sample
+with ``smp_last`` set. The spreading factor of a block is the one in force at
+its first sample. A block is complete, and is processed, when it holds exactly
+``N`` samples, all of one channel, the engine is enabled and the channel's
+mask bit is set at its last sample. Every other block is discarded: its
+samples are accepted and dropped, and its raw buffer is reused. A block that
+reaches ``N`` samples without ``smp_last`` is discarded once its ``smp_last``
+arrives.
+
+Sample ``n`` (0 to N-1) of a block is stored as ``{8'b0, I[11:0], Q[11:0]}``
+at address ``n`` of one of the two raw buffers (``u_raw0``, ``u_raw1``).
+Complete blocks are processed in the order in which they completed.
+
+Dechirp
+~~~~~~~
+
+The reference chirp of sample ``n`` has the phase index
+
+``p(n) = (n * n * 2^(9 - SF)) mod 1024``
+
+in units of 1/1024 of a cycle, which is exact for every allowed ``SF``. The
+chirp table gives ``C(p) = R(32767 cos(2 pi p / 1024))`` and
+``S(p) = R(32767 sin(2 pi p / 1024))``. With ``x = (xr, xi)`` the sample, the
+up-dechirped copy (used by the up-chirp spectrum) is
+
+``yr = xr*C + xi*S`` and ``yi = xi*C - xr*S``
+
+and the down-dechirped copy (used by the down-chirp spectrum) is
+
+``yr = xr*C - xi*S`` and ``yi = xi*C + xr*S``.
+
+Each result is reduced to 16 bits as ``(y + 4096) >> 13``. The largest
+magnitude is 11,585, so no saturation is needed. Output ``n`` is written to
+transform point ``bitrev_SF(n)``, the bit reversal of ``n`` over ``SF`` bits.
+
+Transform
+~~~~~~~~~
+
+The transform is an in-place radix-2 decimation-in-time FFT over ``SF``
+stages with block floating point. Point ``a`` lies in bank
+``parity(a)`` (``u_bank0`` for even parity) at word address ``a >> 1``, and
+its word is ``{re[15:0], im[15:0]}``. The two points of a butterfly differ in
+one address bit, so they always lie in different banks.
+
+Stage ``s`` (0 to SF-1) has ``half = 2^s`` and runs butterflies
+``b = 0 .. N/2-1`` in that order. With ``j = b mod half`` and
+``g = b >> s``, its points are ``top = g * 2 * half + j`` and
+``bottom = top + half``, and its twiddle index is ``k = j * 2^(8-s)`` into a
+512-point table with ``wr = R(32767 cos(2 pi k / 512))`` and
+``wi = R(-32767 sin(2 pi k / 512))``. With ``a`` the top point, ``b`` the
+bottom point and ``sh`` the stage shift:
+
+``pr = br*wr - bi*wi`` and ``pi = br*wi + bi*wr``
+
+``top = ((a << 15) + p + 2^(14+sh)) >> (15+sh)`` and
+``bottom = ((a << 15) - p + 2^(14+sh)) >> (15+sh)``, for the real and the
+imaginary part alike.
+
+The stage shift follows from the largest component at the stage's input. A
+component ``v`` has the size ``m(v) = v`` for ``v >= 0`` and ``-v-1`` for
+``v < 0``. With ``Mx`` the largest size over all real and imaginary parts of
+the stage's input (the dechirp output for stage 0, the previous stage's
+output otherwise), ``sh`` is 2 when ``Mx >= 16384``, 1 when ``Mx >= 8192``
+and 0 otherwise. Every butterfly output is then below 19,777 in size, so none
+saturates. The block exponent ``E`` is the sum of the stage shifts. Every
+write of a stage completes before the next stage reads, which costs a drain
+of at most 8 cycles per stage. The output is in natural order.
+
+Magnitude and combining
+~~~~~~~~~~~~~~~~~~~~~~~
+
+For bin ``k`` with transform output ``X = (Xr, Xi)``:
+
+``q = min(65535, ((Xr*Xr + Xi*Xi) << 2E) >> P)``
+
+Each channel has two sums of ``N`` 16-bit bins, one for each direction,
+held in the accumulator macros. Accumulator ``u_acc``\ *m* holds channels
+2m and 2m+1, at word address ``{channel[0], direction, k[8:2]}`` with bin
+``k[1:0]`` in bits ``16*k[1:0] +: 16`` (direction 1 is down). The new sum is
+
+``s = q`` for the first symbol of a sum, else ``s = min(65535, old + q)``.
+
+Each channel counts the blocks in its current sums (``c``, 0 to 8, cleared by
+``rst_n``). A block is the first symbol of a sum when ``c = 0``, when
+``c >= M``, or when the block's ``SF`` differs from that of the channel's
+sums. ``c`` then becomes 1, else ``c + 1``. Both directions of one block use
+the same decision. A block whose ``SF`` differs also clears the channel's
+previous down-chirp list.
+
+The noise floor of a spectrum is ``F = sum of s over all N bins``, a 25-bit
+value.
+
+Peak search
+~~~~~~~~~~~
+
+Bin ``k`` is a candidate when ``s[k] > s[(k-1) mod N]`` and
+``s[k] >= s[(k+1) mod N]``. Candidates are inserted in the order
+``k = 1, 2, .., N-1, 0`` into a list of the ``K`` highest scores, kept in
+descending order of score. A candidate of equal score goes below the entries
+already present. After the last insertion an entry passes the threshold when
+
+``s * 2^(SF+4) > T * F``
+
+which is ``s > (T/16) * F/N``. The entries that pass form a prefix of the
+list. That prefix, with its count (0 to K), is the spectrum's final list.
+
+The final list of an up-chirp spectrum becomes the channel's up list. The
+final list of a down-chirp spectrum is paired and then becomes the channel's
+previous down list. Both lists are stored in ``u_cand`` at address
+``{channel, list, index[3:0]}`` (list 0 up, list 1 previous down) as
+``{7'b0, bin[8:0], score[15:0]}``. Their counts are held in flops cleared by
+``rst_n``, so no entry beyond a count is ever read.
+
+Pairing
+~~~~~~~
+
+A down-chirp entry ``d`` is persistent when an entry ``d'`` of the channel's
+previous down list (as it was before this spectrum) lies within one bin of
+it, that is ``min((d - d') mod N, (d' - d) mod N) <= 1``.
+
+Each up entry ``u`` (index ``i``) and each persistent down entry ``d`` (index
+``j``) form a pair. Doppler ``D`` and timing ``Tm`` are in half bins. With
+``F1 = (u + d) mod N`` and ``T1 = (u - d) mod N``, the two roots are
+``(F1, T1)`` and ``(F1 + N, T1 + N)`` when ``(F1 + T1) mod 2N`` equals
+``2u mod 2N``, and ``(F1, T1 + N)`` and ``(F1 + N, T1)`` otherwise. A root's
+signed Doppler is ``D = F`` for ``F < N`` and ``F - 2N`` otherwise. The root
+is in the window when ``|D| <= 2 * min(W, N/4 - 1)``. At most one root can
+be, because the roots lie ``N`` half bins apart. A pair with a root in the
+window is a detection with that root's ``D`` and ``Tm``, and with the score
+``su + sd`` (17 bits).
+
+Extraction
+~~~~~~~~~~
+
+Detections are ordered by score, highest first, then by ``j`` and then by
+``i``, both ascending. The first remaining detection is reported. Every
+remaining detection whose timing lies within ``2G`` half bins of it, taken
+modulo ``2N`` (distance ``min(|Ta - Tb|, 2N - |Ta - Tb|)``), is then removed,
+the reported one included. This repeats until none remains. A spectrum can
+give up to ``K * K`` reports, all of them delivered in this order.
+
+A report carries the channel, ``Tm`` (10 bits, unsigned), ``D`` (10 bits,
+signed), the score, and the block number of the channel. The block number
+counts the channel's earlier complete blocks since ``rst_n``, modulo 65,536.
+
+Processing order and cycle budget
+---------------------------------
+
+The sequencer takes the oldest complete raw buffer and runs two spectra on
+it, up-chirp first, then down-chirp. The raw buffer is free again once the
+down-chirp dechirp pass has read it. ``WINDOW``, ``GUARD``, ``THRESHOLD``,
+``POWER_SHIFT`` and ``SYMBOLS`` are taken at the start of the block's
+up-chirp spectrum and hold for both spectra.
+
+.. list-table:: Cycles of one spectrum
+   :header-rows: 1
+
+   * - pass
+     - SF9
+     - SF7
+   * - dechirp, raw buffer to banks
+     - 512
+     - 128
+   * - transform, N/2 butterflies and a drain of at most 8 per stage
+     - 2,376
+     - 504
+   * - magnitude, combining and peak search, one bin per cycle
+     - 528
+     - 144
+   * - sequencer hand-over, list load and store
+     - 30
+     - 30
+   * - total
+     - 3,446
+     - 806
+
+The requirement is 3,600 cycles. Eight channels at SF9 need 16 spectra in
+each 1.024 ms symbol, which is 117,760 cycles, so the load is
+16 x 3,446 / 117,760 = 46.8%.
+
+At the start of a down-chirp spectrum the channel's up list and previous down
+list are loaded from ``u_cand`` into flops. Each of the ``K`` pair evaluators
+holds one up entry and, for every candidate bin ``d`` that reaches the top-K
+insert, forms both roots and tests the window. The candidate enters the list
+with a K-bit mask of the evaluators whose pair is in the window, the ``K``
+timings, and its persistence flag. After the last insertion and the threshold
+test, extraction takes one detection per cycle. The strongest remaining pair
+of a list row is its first mask bit, because the up list is in score order.
+
+The magnitude pass of a down-chirp spectrum starts only when the report
+queue (16 entries) has at least ``K`` free entries and no detection of an
+earlier spectrum is waiting. Extraction pauses while the queue is full. A
+stalled report stream therefore holds the engine, which in turn holds
+``smp_ready`` low, and no report is dropped.
+
+The latency of a report is counted from the cycle in which the last bin of
+the completing down-chirp sum reaches the peak search, to the cycle in which
+the report is transferred at the port. With ``rpt_ready`` high it is at most
+19 cycles for the first ``K`` reports of a spectrum at ``K = 8``. Later
+reports of the same spectrum follow at one per cycle.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - functional period
+     - shift period
+     - setup uncertainty
+     - hold uncertainty
+   * - clk
+     - ``clk``
+     - 8.6956 ns (115 MHz)
+     - 40 ns
+     - 0.26 ns
+     - 0.05 ns
+   * - pclk
+     - ``pclk``
+     - 20 ns
+     - 40 ns
+     - 0.6 ns
+     - 0.05 ns
+
+The clocks are asynchronous to each other. The modes are ``func``, with
+``scan_en`` and ``test_mode`` at 0, and ``shift``, with both at 1 and both
+clocks at 25 MHz.
+
+``rst_n`` resets the clk domain and ``presetn`` the pclk domain. Each is
+asserted asynchronously and released through a two-stage reset synchronizer
+of its own domain (``acq_reset_sync``). In ``test_mode`` the synchronizers
+are bypassed, so the tester drives the flops' reset pins directly. A reset of
+one domain leaves the other domain running.
+
+Two crossings join the domains, and both use a four-phase request and
+acknowledge handshake with two-stage synchronizers (``acq_sync``). Only the
+request and acknowledge flops are reset. The holding registers have no
+reset, and a holding register is loaded only while its handshake is idle, so
+a transfer lands whole or not at all.
+
+- The configuration crossing carries every setting from the pclk registers,
+  which are the master copy, to the clk domain. A transfer starts whenever
+  the handshake is idle and a setting was written since the last transfer
+  started, or the clk domain reports that it holds no configuration. After
+  ``rst_n`` the clk domain holds none, so the registers are sent again and
+  ``smp_ready`` stays low until they arrive. ``presetn`` sets every register
+  to its reset value and sends that set.
+- The statistics crossing carries a snapshot of the clk domain's counters to
+  the pclk domain when software requests one.
+
+Each domain's minimum reset length is four cycles of its own clock
+(35 ns for ``rst_n``, 80 ns for ``presetn``). That covers the two
+synchronizer stages and the output flops of every port.
+
+Design hierarchy
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - clock
+     - contents
+   * - 1 input and dechirp
+     - ``acq_input``
+     - clk
+     - sample port, raw buffers ``u_raw0`` and ``u_raw1``, chirp table,
+       12x16 complex multiplier
+   * - 2 transform
+     - ``acq_fft``
+     - clk
+     - banks ``u_bank0`` and ``u_bank1``, butterfly, twiddle table, stage
+       shift
+   * - 3 magnitude and combining
+     - ``acq_combine``
+     - clk
+     - squared magnitude, exponent alignment, accumulators ``u_acc0`` to
+       ``u_acc3``, noise floor
+   * - 4 peak search
+     - ``acq_peak``
+     - clk
+     - local maximum, top-K insert, threshold, candidate memory ``u_cand``
+   * - 5 pairing and arbitration
+     - ``acq_pair``
+     - clk
+     - K pair evaluators, persistence, extraction, report queue and port
+   * - 6 registers and sequencer
+     - ``acq_regs``, ``acq_seq``
+     - pclk, clk
+     - APB register file, both crossings, block scheduler, statistics
+
+SRAMs, clock gates and synchronizers sit behind the wrappers
+``acq_sram_1p_512x32``, ``acq_sram_2p_256x32``, ``acq_sram_1p_512x64``,
+``acq_sram_1p_256x32``, ``acq_clock_gate`` (``sg13g2_slgcp_1``, test enable
+on ``scan_en``), ``acq_sync`` and ``acq_reset_sync``. Every unit gates the
+clock of its datapath registers. Every macro output is captured by a flop
+with no logic in between, and every macro input is driven from a flop
+through at most one multiplexer. ``A_DLY`` is tied to 1, the BIST pins are
+tied off, and the memory enables are held low while ``scan_en`` is 1.
+
+Unit interfaces
+~~~~~~~~~~~~~~~
+
+All signals below are in the clk domain and driven from flops. A pass is one
+spectrum. The sequencer holds the pass settings (``pass_sf`` as a 2-bit code,
+0 for SF7 to 2 for SF9, ``pass_down``, ``pass_channel``, ``pass_first`` and
+the register values) stable from ``pass_start`` until the pass ends.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from, to
+     - meaning
+   * - ``config_valid``, ``config_enable``, ``config_channel_mask[7:0]``, ``config_sf[1:0]``
+     - registers, input
+     - clk-domain copy of the settings; ``config_valid`` is 0 from ``rst_n``
+       until the first set arrives
+   * - ``config_window``, ``config_guard``, ``config_threshold``, ``config_power_shift``, ``config_symbols``
+     - registers, sequencer
+     - the other settings, latched by the sequencer at the start of a block
+   * - ``block_ready``, ``block_buffer``, ``block_channel``, ``block_sf``
+     - input, sequencer
+     - the oldest complete block waits in that raw buffer
+   * - ``block_take``
+     - sequencer, input
+     - one-cycle pulse, the waiting block is being processed
+   * - ``block_release``
+     - sequencer, input
+     - one-cycle pulse, the block's raw buffer is free
+   * - ``block_accepted``, ``block_discarded``
+     - input, sequencer
+     - one-cycle pulses for the statistics
+   * - ``pass_start``
+     - sequencer, all units
+     - one-cycle pulse at the start of a spectrum
+   * - ``dechirp_start``
+     - sequencer, input
+     - one-cycle pulse, dechirp the taken block in direction ``pass_down``
+   * - ``load_valid``, ``load_index[8:0]``, ``load_re[15:0]``, ``load_im[15:0]``
+     - input, transform
+     - dechirp output ``n`` (natural order), one per cycle at most
+   * - ``dechirp_done``
+     - input, sequencer
+     - one-cycle pulse after the last load
+   * - ``transform_start``, ``transform_done``
+     - sequencer, transform
+     - one-cycle pulses around the ``SF`` stages
+   * - ``readout_start``
+     - sequencer, transform
+     - one-cycle pulse, stream the bins in natural order
+   * - ``bin_valid``, ``bin_index[8:0]``, ``bin_re[15:0]``, ``bin_im[15:0]``, ``bin_last``
+     - transform, combining
+     - one bin in every cycle of the stream, with no gap
+   * - ``block_exponent[4:0]``
+     - transform, combining
+     - ``E``, stable from ``transform_done`` to the next ``pass_start``
+   * - ``sum_valid``, ``sum_index[8:0]``, ``sum_value[15:0]``, ``sum_last``
+     - combining, peak search
+     - the new sum of each bin, in natural order, with no gap
+   * - ``floor_valid``, ``floor_sum[24:0]``
+     - combining, peak search
+     - ``F``, a one-cycle pulse no later than one cycle after ``sum_last``
+   * - ``combine_done``
+     - combining, sequencer
+     - one-cycle pulse once every accumulator write of the pass is done
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instances
+     - macro
+     - word
+     - address
+   * - ``u_raw0``, ``u_raw1``
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - ``{8'b0, I, Q}``, 12 bits each
+     - sample index
+   * - ``u_bank0``, ``u_bank1``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - ``{re, im}``, 16 bits each
+     - point address without its lowest bit, bank by parity
+   * - ``u_acc0`` to ``u_acc3``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - four 16-bit bins
+     - ``{channel[0], direction, bin[8:2]}``
+   * - ``u_cand``
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - ``{7'b0, bin, score}``
+     - ``{channel, list, index[3:0]}``
+
+Port A of each bank reads and port B writes. The read time at the slow
+corner is 6.42 ns for a 512-word macro and 5.25 ns for a bank, or 7.21 ns and
+5.90 ns with the late derate of 1.1235, so a 512-word macro leaves about
+0.9 ns of the 8.696 ns period for wire and clock skew once the capture flop's
+setup is paid.
