@@ -310,9 +310,9 @@ the case after ``rst_n`` and until the first set arrives. ``STATUS[0]`` is 1
 from a write until the transfer that carries it has completed. Settings reach
 the clk domain within about 200 ns of the write that changed them.
 
-The clk domain applies a set as follows. ``CONTROL`` and ``SPREAD`` are used
-from the next block that starts. The other settings are used from the next
-block whose processing starts.
+The clk domain applies a set as follows. ``SPREAD`` is taken at the first
+sample of each block and ``CONTROL`` at its last sample. The other settings
+are taken when the processing of a block starts.
 
 Snapshot
 --------
