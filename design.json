@@ -8,6 +8,7 @@
     "rtl/acq_sram_2p_256x32.v",
     "rtl/acq_sram_1p_512x64.v",
     "rtl/acq_sram_1p_256x32.v",
+    "rtl/acq_sine_table.v",
     "rtl/acq_input.v",
     "rtl/acq_fft.v",
     "rtl/acq_combine.v",
@@ -29,8 +30,21 @@
     "files": ["tb/chirp_acq_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 40,
-    "plusargs": ["+test=apb"]
+    "seconds": 13,
+    "plusargs": [
+      "+test=apb",
+      "+test=threshold",
+      "+test=reset_random +seed=5",
+      "+test=collide",
+      "+test=detect_sf8",
+      "+test=wrap",
+      "+test=detect_sf9",
+      "+test=reset_clk",
+      "+test=detect_sf7 +then=threshold",
+      "+test=reset_apb",
+      "+test=backpressure +seed=3",
+      "+test=workload"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/chirp_model.py",

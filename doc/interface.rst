@@ -187,10 +187,12 @@ APB slave
 The slave follows APB with no wait state. The address, direction and write
 data are captured in the setup phase (``apb_psel`` at 1, ``apb_penable`` at
 0), and ``apb_pready`` and ``apb_prdata`` come from flops in the access phase.
-A write takes effect at the end of its access phase. An access phase that
-was not preceded by a setup phase, as when the setup phase fell in
-``presetn``, is started by that access phase and completes one cycle later.
-``apb_pready`` is 0 while ``presetn`` is asserted.
+A write takes effect at the end of its access phase. The slave leaves reset
+two ``pclk`` cycles after ``presetn`` rises, and ``apb_pready`` is 0 until
+then. An access phase that the slave sees without a setup phase before it,
+as when the setup phase fell in the reset, starts the transfer and completes
+it one cycle later. An access begun in the first cycle after ``presetn``
+rises therefore completes at most three cycles after its first access phase.
 
 ``apb_pslverr`` is 1 on an access to an address that is not in the map, and
 on a write to a read-only register. Such a write changes nothing and such a
@@ -382,8 +384,8 @@ Resets
      - the clk domain receives either the earlier set whole or none of it,
        then the reset set
    * - access in the first ``pclk`` cycle after ``presetn`` ends
-     - completes normally; if its setup phase fell in the reset it completes
-       one cycle after its first access phase
+     - completes with the normal outcome, at most three cycles after its
+       first access phase
 
 The minimum length of ``rst_n`` is 4 clk cycles and that of ``presetn`` is 4
 pclk cycles. Either reset may be asserted at any time, in any state.

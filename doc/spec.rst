@@ -385,9 +385,9 @@ the register values) stable from ``pass_start`` until the pass ends.
    * - ``config_window``, ``config_guard``, ``config_threshold``, ``config_power_shift``, ``config_symbols``
      - registers, sequencer
      - the other settings, latched by the sequencer at the start of a block
-   * - ``block_ready``, ``block_buffer``, ``block_channel``, ``block_sf``
+   * - ``block_ready``, ``block_channel``, ``block_sf``
      - input, sequencer
-     - the oldest complete block waits in that raw buffer
+     - the oldest complete block waits in a raw buffer
    * - ``block_take``
      - sequencer, input
      - one-cycle pulse, the waiting block is being processed
