@@ -216,7 +216,7 @@ write of a value outside a field's range stores the nearest value in range.
      - ``ID``
      - RO
      - [31:8] 0x434141, [7:0] ``K``
-     - 0x43414108 at K = 8
+     - 0x43414104 at K = 4
    * - 0x004
      - ``CONTROL``
      - RW

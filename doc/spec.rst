@@ -32,7 +32,7 @@ Main parameters
      - 7, 8 or 9
      - spreading factor, register ``SPREAD``
    * - ``K``
-     - 8 (parameter ``CANDIDATES``, 4 to 16)
+     - 4 (parameter ``CANDIDATES``, 4 to 16)
      - candidates kept per spectrum, pair evaluators
    * - ``M``
      - 2 to 8
@@ -259,8 +259,13 @@ stalled report stream therefore holds the engine, which in turn holds
 The latency of a report is counted from the cycle in which the last bin of
 the completing down-chirp sum reaches the peak search, to the cycle in which
 the report is transferred at the port. With ``rpt_ready`` high it is at most
-19 cycles for the first ``K`` reports of a spectrum at ``K = 8``. Later
-reports of the same spectrum follow at one per cycle.
+19 cycles for the first ``K`` reports of a spectrum, which the requirement
+sets at ``K = 8``. Later reports of the same spectrum follow at one per
+cycle.
+
+``K`` was set at the trial synthesis to the value whose cell count lies
+nearest the planned 31,000 cells. The counts are recorded with the runs
+(Trial synthesis and the choice of K).
 
 Clocks, modes and resets
 ------------------------

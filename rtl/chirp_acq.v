@@ -1,5 +1,5 @@
 module chirp_acq #(
-  parameter CANDIDATES = 8
+  parameter CANDIDATES = 4
 ) (
   input clk,
   input rst_n,
