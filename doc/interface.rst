@@ -167,7 +167,9 @@ A sample is transferred on each rising edge of ``clk`` at which ``smp_valid``
 and ``smp_ready`` are both 1. The source may change or withdraw an offer at
 any time. ``smp_ready`` is 0 while ``rst_n`` is asserted, until the first set
 of settings has arrived after ``rst_n``, and while both raw buffers hold
-complete blocks. While the engine is disabled (``CONTROL.enable`` at 0) it
+complete blocks. While the other raw buffer holds a complete block,
+``smp_ready`` may also be 0 for single cycles as the filling block nears its
+length. While the engine is disabled (``CONTROL.enable`` at 0) it
 takes samples and discards their blocks. Block boundaries and the rules for
 a complete block are given in the specification (Data path, Blocks).
 

@@ -1,13 +1,11 @@
 #!/usr/bin/env python3
-"""Write rtl/acq_sine_table.v, the octant sine and cosine table shared by the
-dechirp and the transform.
+"""Write rtl/acq_sine_table.v, the first-octant sine and cosine table that the
+dechirp and the transform share.
 
-The chirp table of the specification has C(p) and S(p) for p = 0..1023 in
-units of 1/1024 of a cycle, and the twiddle table has wr and wi for
-k = 0..255 of a 512-point cycle, which are C(2k) and -S(2k). Both follow
-from the first octant (p = 0..128) by symmetry, because R() rounds half away
-from zero and so is odd. The script checks that claim for every entry before
-it writes the file.
+The chirp table C(p), S(p) for p = 0..1023 and the twiddle table, which is
+C(2k) and -S(2k), follow from the octant p = 0..128 by symmetry, because R()
+rounds half away from zero and so is odd. Every entry is checked against the
+direct formula before the file is written.
 
 Usage: scripts/gen_tables.py [output]   (default rtl/acq_sine_table.v)
 """
