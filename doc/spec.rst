@@ -468,3 +468,415 @@ corner is 6.42 ns for a 512-word macro and 5.25 ns for a bank, or 7.21 ns and
 5.90 ns with the late derate of 1.1235, so a 512-word macro leaves about
 0.9 ns of the 8.696 ns period for wire and clock skew once the capture flop's
 setup is paid.
+
+Floorplan
+---------
+
+The die is a rectangle exactly 1.5 times as wide as it is high. Its core
+holds the synthesized standard cells, counted without the synthesis buffers,
+and the nine macros at a utilization of 52%, with the keep-out counted as core
+area. The west margin is 42 sites (20.16 um) and the south and north margins
+are 6 rows (22.68 um), so that the cells' pins fall on the routing tracks.
+With ``A`` the area of cells and macros, the die height ``H`` solves
+
+``(1.5 H - 2 * 20.16) * (H - 2 * 22.68) = A / 0.52``
+
+and is rounded to a whole number of 3.78 um rows. The width is ``1.5 H``, and
+the east margin takes what is left of a 0.48 um site. The flow derives the
+outline from the synthesized netlist in this way, and the outline is fixed at
+RTL freeze. The figures below are those of the current netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - standard cells, without synthesis buffers
+     - 39,711 cells, 595,446 um2
+   * - macros
+     - 9, 1,001,871 um2
+   * - core
+     - 2,159.52 x 1,421.28 um (376 rows), 3,069,283 um2
+   * - utilization at the floorplan
+     - 52.04%
+   * - die
+     - 2,199.96 x 1,466.64 um
+   * - margins
+     - west 20.16 um, east 20.28 um, south and north 22.68 um
+
+Keep-out
+~~~~~~~~
+
+The keep-out holds the chip's ring-oscillator process and aging monitor. It
+is a square of side ``sqrt(0.06 W H)``, snapped to the site and row grid
+(440.16 x 438.48 um, 5.98% of the outline), centered at a third of the die
+width and half its height (733.32, 733.32 um) to within 0.12 um. It is a
+routing obstruction on Metal1 to Metal3 and a placement blockage, and no row
+runs through it. Metal4, Metal5 and TopMetal1 cross it. The placement
+blockage and the row cut reach one row further north and south than the
+obstruction, because the rails on its north and south edges are cut by the
+Metal1 obstruction.
+
+Macros
+~~~~~~
+
+Every SRAM has its signal pins on its lower edge. R0 turns them south and MX
+turns them north, each toward its own logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - orientation
+     - lower left (um)
+     - place
+   * - ``u_raw0``
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - R0
+     - 20.16, 1252.62
+     - north-west corner
+   * - ``u_raw1``
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - MX
+     - 20.16, 22.68
+     - south-west corner
+   * - ``u_bank0``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - R0
+     - 446.88, 1306.99
+     - north edge, over the keep-out
+   * - ``u_bank1``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - MX
+     - 446.88, 22.68
+     - south edge, under the keep-out
+   * - ``u_acc0``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - R0
+     - 1395.20, 1252.62
+     - north-east corner
+   * - ``u_acc2``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - MX
+     - 1395.20, 921.28
+     - east edge, facing ``u_acc0``
+   * - ``u_cand``
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - R0
+     - 1395.20, 792.42
+     - under ``u_acc2``, west side of the column
+   * - ``u_acc3``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - R0
+     - 1395.20, 354.02
+     - east edge, facing ``u_acc1``
+   * - ``u_acc1``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - MX
+     - 1395.20, 22.68
+     - south-east corner
+
+The raw buffers and the accumulators are flush with the core edges. Each
+facing pair of accumulators shares a channel of 140 um, which holds the
+capture and drive flops of both macros. The banks are centered on the keep-out
+as far as the raw buffers allow, with a gap of 10.08 um to them. ``u_cand``
+sits 10.08 um under ``u_acc2`` at the west side of the column, with its pins
+toward the middle of the column, and leaves the east edge of the middle to the
+report pins. The middle of the column, 375.9 um high between ``u_acc3`` and
+``u_acc2``, carries a partial placement blockage of 65% during global
+placement, which is removed before legalization because the detailed placer
+takes it for a hard blockage. The placed and repaired design fills the middle
+to 37% (51% without the blockage), which leaves room for the clock tree below
+40%.
+
+Rows are cut 2.88 um east and west and 3.78 um north and south of every
+macro, and row segments shorter than 30 um are removed, so the 10.08 um gaps
+between macros hold no cells and serve as routing channels.
+
+Pins
+~~~~
+
+All signal pins are on Metal3 at the west and east edges and on Metal2 at the
+south edge, 0.8 um long. The committed pin order (``flow/pin_order.cfg``)
+gives their order, from west to east on the south edge and from south to
+north on the west and east edges. Every port must appear in it exactly once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - layer
+     - pitch
+     - center
+   * - west
+     - ``smp_*`` (30 pins)
+     - Metal3
+     - 3.36 um
+     - between ``u_raw1`` and ``u_raw0``, y = 733.32 um
+   * - east
+     - ``rpt_*`` (58 pins)
+     - Metal3
+     - 3.36 um
+     - middle of the column, y = 733.32 um
+   * - south
+     - ``apb_*``, ``clk``, ``rst_n``, ``pclk``, ``presetn``, ``scan_en``,
+       ``test_mode``, ``scan_in``, ``scan_out`` (103 pins)
+     - Metal2
+     - 0.96 um
+     - gap between ``u_bank1`` and ``u_acc1`` (245.5 um wide), x = 1272.5 um
+
+The clock and reset pins lie near the middle of the south group. Signals
+route on Metal2 to Metal5 and nothing of the block is drawn on TopMetal2.
+
+Power grid
+----------
+
+The grid has one supply pair, ``VDD`` and ``VSS``. The SRAM pins ``VDD!`` and
+``VDDARRAY!`` join ``VDD`` and ``VSS!`` joins ``VSS``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - use
+     - width
+     - pitch of one net
+     - region
+   * - Metal1
+     - rails on every row
+     - 0.44 um
+     - 7.56 um (two rows)
+     - core rows
+   * - Metal5
+     - horizontal straps across the SRAM supply pins
+     - 1.2 um
+     - 20.0 um
+     - over each SRAM
+   * - TopMetal1
+     - vertical straps, the block's supply pins
+     - 2.2 um
+     - 75.6 um
+     - whole core
+
+The rails join the TopMetal1 straps through stacked vias at every crossing.
+No Metal5 strap runs over the cells, because it would be parallel to the
+rails and could feed them only through long rows of vias that block Metal2 to
+Metal4. Over each SRAM the Metal5 straps cross its Metal4 supply pins, which
+run upright, and join the TopMetal1 straps above. ``VDD!`` covers only the
+38.8 um of periphery beside the signal pins, so the 20 um pitch puts at least
+one ``VDD`` strap across it in either orientation. The straps take 12% of
+Metal5 over the macros, the only signal layer there.
+
+The static drop is limited to 2% of the supply on each rail, 21.6 mV at the
+slow corner's 1.08 V. The estimate below takes the cells' 29 mA spread over
+the 1.88 mm2 of core outside the macros and the keep-out. Each rail of a net
+feeds 7.56 um of rows, and each crossing of a rail and a strap has a via stack
+of about 18 ohm (four layers of five cuts and two top cuts).
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - estimate
+   * - Metal1 rail between straps 75.6 um apart, 0.307 ohm/um
+     - 0.03 mV
+   * - via stack Metal1 to TopMetal1, 8.8 uA
+     - 0.16 mV
+   * - TopMetal1 straps, fed along their length as pins
+     - none
+
+The drop is set by local current density rather than by the grid's pitch.
+Placed with a toggle rate of 0.1 on every net, the flow's drop analysis gives
+55 mW, 23 mW of it in the macros, and a worst drop of 0.46% on ``VDD`` and
+0.65% on ``VSS``. The worst points lie at clock gates, which drive their
+gated clock nets alone until the tree is built. Sign-off judges the
+drop at the power of its workload.
+
+Clock tree and scan
+-------------------
+
+``clk`` enters at the middle of the south pins. Its tree nets above the last
+buffer level route on Metal4 and Metal5 at double width and spacing, and the
+leaf nets on Metal2 and Metal3. A leaf cluster has at most 8 sinks, the
+library's fanout limit. The skew over all ``clk`` sinks, registers and macro
+clock pins, is at most 0.6 ns. The tree is built to a slew of 0.2 ns at
+register and macro clock pins and 0.4 ns at other tree pins at the slow
+corner. Each macro clock pin arrives 0.1 ns to 0.3 ns ahead of its own capture
+and drive flops, from the same last buffer. ``pclk`` has its own small tree
+near the south edge.
+
+The 53 clock gates are ``sg13g2_slgcp_1`` cells instantiated in
+``acq_clock_gate``, with their test enable on ``scan_en``. The platform lists
+the cell as not to be used, which only keeps synthesis from inferring it.
+
+Every flop is replaced by its scan equivalent after the floorplan and before
+the power grid, because ``scan_replace`` stops on this kit once the grid
+exists. After global placement the 5,636 scan flops are stitched into eight
+chains by location. Chains 0 to 6 hold ``clk`` flops and chain 7 holds
+``pclk`` flops, so no chain crosses domains and none needs a lockup latch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops each
+     - ports
+   * - 0 to 6
+     - ``clk``
+     - 763
+     - ``scan_in[i]``, ``scan_out[i]``
+   * - 7
+     - ``pclk``
+     - 295
+     - ``scan_in[7]``, ``scan_out[7]``
+
+The flops of a domain are ordered along a serpentine of horizontal strips
+30 um high and cut into chains of equal length. A flop whose output feeds only
+the D input of one other flop of its domain is kept directly ahead of that
+flop. Every synchronizer stage but the last is such a flop, so the stages of
+a synchronizer stay together and no chain ends on a first stage. ``scan_en``
+reaches every scan enable and every clock gate's test enable, and is buffered
+with the rest of the netlist. The RTL ties ``scan_out`` low, and the
+stitching replaces each tie with the last flop of its chain. The chain order
+is written to ``build/flow/reports/scan_chains.txt`` for the shift
+simulation.
+
+Timing constraints
+------------------
+
+One SDC, ``constraints/chirp_acq.sdc``, serves sign-off and the flow. It reads
+the mode and the corner's role from ``SIGNOFF_MODE`` and ``SIGNOFF_ROLE``, or
+in the flow from ``FLOW_MODE`` and ``FLOW_ROLE``, and stops on any other value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``scan_en``, ``test_mode``
+     - ``clk`` period
+     - ``pclk`` period
+     - used by
+   * - ``func``
+     - 0 by case analysis
+     - 8.6956 ns
+     - 20 ns
+     - sign-off
+   * - ``shift``
+     - 1 by case analysis
+     - 40 ns
+     - 40 ns
+     - sign-off
+   * - ``flow``
+     - free, bounded by 8.6956 ns without hold check
+     - 8.6956 ns
+     - 20 ns
+     - every flow stage, slow role
+
+The flow leaves ``scan_en`` and ``test_mode`` free, so that placement and
+repair see the shift paths and their hold checks. Setup uncertainty is
+0.26 ns on ``clk`` and 0.6 ns on ``pclk``, and hold uncertainty is 0.05 ns on
+both.
+
+.. list-table:: Derates by corner role
+   :header-rows: 1
+
+   * - role
+     - late cell
+     - early cell
+     - late net
+     - early net
+   * - slow
+     - 1.1235 (1.05 x 1.07)
+     - 0.95
+     - 1.05
+     - 0.95
+   * - typical, fast
+     - 1.05
+     - 0.95
+     - 1.05
+     - 0.95
+
+Every input is driven by ``sg13g2_buf_4`` and every output has a load of
+10 fF. The maximum transition is 0.8 ns on the design and 0.4 ns on clock
+paths. Port delays count from the mean register clock arrival
+(``at_mean_arrival``) and have a minimum of 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input delay
+     - output delay
+   * - ``smp_valid``, ``smp_i``, ``smp_q``, ``smp_chan``, ``smp_last``
+     - ``clk``
+     - 3.5 ns
+     -
+   * - ``smp_ready``
+     - ``clk``
+     -
+     - 4.35 ns
+   * - ``rpt_valid``, ``rpt_chan``, ``rpt_timing``, ``rpt_doppler``,
+       ``rpt_score``, ``rpt_symbol``
+     - ``clk``
+     -
+     - 4.35 ns
+   * - ``rpt_ready``
+     - ``clk``
+     - 3.5 ns
+     -
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``,
+       ``apb_pwdata``
+     - ``pclk``
+     - 9 ns
+     -
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - ``pclk``
+     -
+     - 9 ns
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - ``clk``
+     - 40% of the period
+     - 40% of the period
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - ``pclk``
+     - 40% of the period
+     - 40% of the period
+
+The clocks have no clock group. Every path between them and every path from
+an asynchronous input is bounded by ``set_max_delay -ignore_clock_latency``
+and has its hold check removed by ``set_false_path -hold``.
+
+.. list-table:: Exceptions
+   :header-rows: 1
+
+   * - from, to
+     - bound
+     - reason
+   * - ``rst_n``
+     - 8.6956 ns
+     - asserted asynchronously, released through ``u_engine_reset``
+   * - ``presetn``
+     - 20 ns
+     - asserted asynchronously, released through ``u_register_reset``
+   * - ``scan_en``, ``test_mode`` (``flow`` mode only)
+     - 8.6956 ns
+     - change only while the clocks are stopped or shifting
+   * - ``u_regs.settings_hold`` to ``u_regs.config_*``
+     - 8.6956 ns
+     - loaded only while the handshake is idle, captured two synchronizer
+       stages after the request
+   * - ``u_regs.snapshot_hold`` to ``u_regs.copy_*``
+     - 8.6956 ns
+     - loaded only while the handshake is idle, copied two synchronizer
+       stages after the request
+   * - to the D input of the first stage of each ``acq_sync``
+     - 8.6956 ns
+     - a request, acknowledge or configured flag from the other domain
+
+A warning while the flow reads the SDC, such as a name that matches nothing,
+stops the flow. The placement stage also stops on an unconstrained endpoint
+or any other finding of ``check_setup``.

@@ -1,0 +1,12 @@
+run,netlist,cells without buffers,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
+d1,development netlist,36065,power grid stopped (PDN-0179),,,,,not routed,,r01_rows_between_macros.rst
+d2,development netlist,36065,detailed placement; drop analysis stopped (PSM-0069),-13.28,-49079.70,-0.65,0.0994,not routed,1629517,r02_keepout_edge_rails.rst
+d3,development netlist,36065,detailed placement,-12.67,-45918.40,-0.65,0.0992,not routed,1649385,r02_keepout_edge_rails.rst
+t1,RTL with a stand-in combining unit,50749,detailed placement,-13.65,-94560.94,-0.63,0.0994,not routed,2036881,r03_test_controls_in_flow.rst
+t2,t1 with the flow mode's test controls bounded,50749,detailed placement (timing only),-12.87,-3982.07,-0.63,0.0994,not routed,2036881,r03_test_controls_in_flow.rst
+p1,RTL at CANDIDATES 8,51004,detailed placement,-15.73,-3959.68,-0.67,0.0994,not routed,2050150,r05_placed_timing.rst
+p1r,p1 with setup repair after placement,51004,detailed placement (trial),-5.31,,,,not routed,2063166,r05_placed_timing.rst
+p2,RTL at CANDIDATES 4,36951,detailed placement,-5.90,-689.32,-0.68,0.0995,not routed,1758418,r05_placed_timing.rst
+p3,p2 with the partial blockage in the middle of the column,36951,detailed placement stopped (DPL-0036),,,,0.1000,not routed,,r06_column_middle_density.rst
+p4,p3 with the partial blockage removed before legalization,36951,detailed placement,-5.68,-728.29,-0.68,0.1000,not routed,1758654,r06_column_middle_density.rst
+p5,RTL with later changes to the input; transform and pairing units,39711,detailed placement,-4.21,-494.12,-0.67,0.0988,not routed,1799017,r05_placed_timing.rst
