@@ -7,6 +7,7 @@ RESULTS = $(BUILD)/results
 LOGS = $(BUILD)/logs
 KIT = build/kit
 THREADS = 8
+CANDIDATES := $(shell sed -n 's/^ *parameter CANDIDATES = \([0-9]*\).*/\1/p' rtl/chirp_acq.v)
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk NUM_CORES=$(THREADS) \
 	WORK_HOME=$(abspath $(BUILD)) RESULTS_DIR=$(abspath $(RESULTS)) LOG_DIR=$(abspath $(LOGS)) \
@@ -15,44 +16,68 @@ OPENROAD = FLOW_BUILD=$(BUILD) openroad -exit -no_init -threads $(THREADS)
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC = constraints/chirp_acq.sdc
-COMMON = flow/common.tcl $(SDC) $(KIT)/kit.done
 
-.PHONY: all kit synth floorplan place timing check-floorplan test-check-floorplan early ci picture clean-flow
+# content stamps
+# A checkout laid anew gives every file a new date, so stages depend on the content of their inputs.
+# A stamp's date moves only when the checksums of its files change.
+STAMPS = $(BUILD)/stamps
+.PHONY: FORCE
+define stamp_rule
+$(STAMPS)/$(1).sum: FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+$(eval $(call stamp_rule,kit,scripts/tighten_kit.tcl design.json))
+$(eval $(call stamp_rule,synth,$(RTL) design.json flow/config.mk $(SDC)))
+$(eval $(call stamp_rule,common,flow/common.tcl $(SDC) design.json))
+$(eval $(call stamp_rule,floorplan,flow/floorplan.tcl flow/pin_order.cfg))
+$(eval $(call stamp_rule,scan_replace,flow/scan_replace.tcl))
+$(eval $(call stamp_rule,pdn,flow/pdn.tcl))
+$(eval $(call stamp_rule,place,flow/place.tcl))
+$(eval $(call stamp_rule,scan_stitch,flow/scan_stitch.tcl))
+$(eval $(call stamp_rule,detail_place,flow/detail_place.tcl))
+
+COMMON = $(STAMPS)/common.sum $(KIT)/kit.done
+
+.PHONY: all kit synth floorplan place timing check-floorplan test-check-floorplan early ci picture clean-flow \
+	function model-test cases cases-check
 
 all: place
 
 # run-time kit
 kit: $(KIT)/kit.done
-$(KIT)/kit.done: scripts/tighten_kit.tcl design.json
+$(KIT)/kit.done: $(STAMPS)/kit.sum
 	tclsh scripts/tighten_kit.tcl $(KIT)
 
 # synthesis
 synth: $(RESULTS)/1_synth.v
-$(RESULTS)/1_synth.v: $(RTL) design.json flow/config.mk $(SDC) $(KIT)/kit.done
+$(RESULTS)/1_synth.v: $(STAMPS)/synth.sum $(KIT)/kit.done
 	mkdir -p $(LOGS)
+	rm -f $(RESULTS)/1_1_yosys_canonicalize.rtlil $(RESULTS)/1_2_yosys.v
 	$(ORFS) $(abspath $(RESULTS))/1_2_yosys.v
 	cp $(RESULTS)/1_2_yosys.v $@
 
 # floorplan, scan flops and power grid
-$(RESULTS)/2_1_floorplan.odb: $(RESULTS)/1_synth.v flow/floorplan.tcl flow/pin_order.cfg $(COMMON)
+$(RESULTS)/2_1_floorplan.odb: $(RESULTS)/1_synth.v $(STAMPS)/floorplan.sum $(COMMON)
 	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(LOGS)/2_1_floorplan.log
 
-$(RESULTS)/2_2_scan_replace.odb: $(RESULTS)/2_1_floorplan.odb flow/scan_replace.tcl $(COMMON)
+$(RESULTS)/2_2_scan_replace.odb: $(RESULTS)/2_1_floorplan.odb $(STAMPS)/scan_replace.sum $(COMMON)
 	$(OPENROAD) flow/scan_replace.tcl 2>&1 | tee $(LOGS)/2_2_scan_replace.log
 
-$(RESULTS)/2_3_pdn.odb: $(RESULTS)/2_2_scan_replace.odb flow/pdn.tcl $(COMMON)
+$(RESULTS)/2_3_pdn.odb: $(RESULTS)/2_2_scan_replace.odb $(STAMPS)/pdn.sum $(COMMON)
 	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(LOGS)/2_3_pdn.log
 
 floorplan: $(RESULTS)/2_3_pdn.odb
 
 # placement and scan chains
-$(RESULTS)/3_1_global_place.odb: $(RESULTS)/2_3_pdn.odb flow/place.tcl $(COMMON)
+$(RESULTS)/3_1_global_place.odb: $(RESULTS)/2_3_pdn.odb $(STAMPS)/place.sum $(COMMON)
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/3_1_global_place.log
 
-$(RESULTS)/3_2_scan_stitch.odb: $(RESULTS)/3_1_global_place.odb flow/scan_stitch.tcl $(COMMON)
+$(RESULTS)/3_2_scan_stitch.odb: $(RESULTS)/3_1_global_place.odb $(STAMPS)/scan_stitch.sum $(COMMON)
 	$(OPENROAD) flow/scan_stitch.tcl 2>&1 | tee $(LOGS)/3_2_scan_stitch.log
 
-$(RESULTS)/3_3_detail_place.odb: $(RESULTS)/3_2_scan_stitch.odb flow/detail_place.tcl $(COMMON)
+$(RESULTS)/3_3_detail_place.odb: $(RESULTS)/3_2_scan_stitch.odb $(STAMPS)/detail_place.sum $(COMMON)
 	$(OPENROAD) flow/detail_place.tcl 2>&1 | tee $(LOGS)/3_3_detail_place.log
 
 place: $(RESULTS)/3_3_detail_place.odb
@@ -73,7 +98,25 @@ test-check-floorplan: $(RESULTS)/3_3_detail_place.odb
 early: $(RESULTS)/3_3_detail_place.odb
 	signoff run signoff/chirp_acq.toml --early $(RESULTS)/3_3_detail_place.odb
 
-ci: place check-floorplan test-check-floorplan early
+# testbench, coverage and mutants on the RTL
+function:
+	signoff run signoff/chirp_acq.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+# reference model self-test
+model-test:
+	python3 model/test_model.py
+
+# committed cases against a fresh generation; the noise comes from NumPy's generator, so another
+# NumPy release may draw other samples
+cases-check:
+	rm -rf build/model/cases
+	python3 model/make_cases.py --candidates $(CANDIDATES) --out build/model/cases > /dev/null
+	diff -r --exclude='check_*' build/model/cases tests/cases
+
+cases:
+	python3 model/make_cases.py --candidates $(CANDIDATES) --out tests/cases
+
+ci: function model-test place check-floorplan test-check-floorplan early xcheck xcheck-bad scan-shift scan-shift-bad
 
 # layout picture for the documents, reduced to 32 colors to keep the file small
 picture: $(RESULTS)/3_3_detail_place.odb
@@ -84,5 +127,6 @@ picture: $(RESULTS)/3_3_detail_place.odb
 clean-flow:
 	rm -rf $(BUILD)
 
-# clock tree, routing, finishing and hand-off
--include flow/backend.mk
+# clock tree, routing, finishing and hand-off, and the project's own checks
+include flow/backend.mk
+include flow/checks.mk
