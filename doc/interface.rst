@@ -297,11 +297,17 @@ pair can lie in the window. ``SNAPSHOT`` reads as 0 and a read of it is no
 error.
 
 A spectrum is counted in ``STAT_SPECTRUM`` from the first cycle of its
-dechirp pass to the cycle in which its final list has been stored. The report
-latency is counted as the specification gives it (Processing order and cycle
-budget), for the first ``K`` reports of a spectrum during which ``rpt_ready``
-stayed 1. The statistics counters are cleared by ``rst_n``. The pclk copies
-read 0 after ``presetn`` until the next snapshot.
+dechirp pass to the cycle in which its final list has been stored, both
+included. A down-chirp spectrum that waits for room in the report queue
+counts its wait, so the limit of 3,600 cycles applies while ``rpt_ready``
+stays 1. The report latency is counted as the specification gives it
+(Processing order and cycle budget) for the first ``K`` reports of a
+spectrum, and only for a report before which ``rpt_ready`` was 1 in every
+cycle from the last bin of its spectrum. A report of an earlier spectrum
+that is still queued is not counted. ``STAT_BUSY`` counts the cycles in
+which the sequencer is not idle. The statistics counters are cleared by
+``rst_n``. The pclk copies read 0 after ``presetn`` until the next
+snapshot.
 
 Settings transfer
 -----------------
@@ -370,9 +376,9 @@ Resets
    * - ``rst_n`` alone
      - every clk flop is reset: raw buffers free, counts and lists empty,
        report queue empty, statistics cleared. ``smp_ready`` and
-       ``rpt_valid`` are 0. The first block transferred after the settings
-       arrive starts a new block; the rest of a block that was arriving is
-       discarded with its ``smp_last``. Registers keep their values, and
+       ``rpt_valid`` are 0. The first sample transferred after the settings
+       arrive starts a new block, so the rest of a block that was arriving
+       is discarded with its ``smp_last``. Registers keep their values, and
        ``STATUS[2]`` falls until the settings have been sent again.
    * - ``presetn`` alone
      - every register returns to its reset value, and that set is sent to

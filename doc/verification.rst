@@ -1,0 +1,364 @@
+Verification
+============
+
+The engine is verified at its ports by one self-checking testbench,
+``chirp_acq_tb`` in ``tb/chirp_acq_tb.sv``. It was written from the
+specification and the interface specification alone. It drives the sample
+stream, the report stream and the APB slave, and it judges the engine by what
+appears at the ports and in the registers. It does not look inside the
+design, override a parameter or write a file. The stimulus and the expected
+reports come from the bit-exact reference model, which writes them into
+``tests/cases/`` (``model/make_cases.py``).
+
+The bench is built by Verilator (``--binary --timing``) and runs once for
+each entry of the bench's ``plusargs`` in ``design.json``. A run passes when
+its last line is ``BENCH PASS``. An error prints a line that starts with
+``BENCH FAIL``, and a run stops after 25 of them. The sign-off command runs
+the same bench on the synthesized and the final netlists, from random and
+all-ones start states. The twelve runs take 7 s to 13 s of simulation
+together on the RTL, depending on the load of the machine, within the budget
+of 40 s.
+
+Clocks and resets
+-----------------
+
+``clk`` runs at the period given by ``+period_ns`` (8.6956 ns, which the
+sign-off command appends), rounded to an even number of picoseconds. ``pclk``
+runs at 20 ns and starts at an odd number of picoseconds, so no edge of one
+clock meets an edge of the other. Runs with ``+seed`` draw that start offset
+from the seed.
+
+A run starts with both resets asserted at time zero. Later resets are
+asserted 1 ns after a rising edge of their own clock, except in the reset
+sweeps and in ``reset_random``, which place them as described below. A reset
+lasts the specification's minimum of four cycles of its own clock unless
+stated otherwise. Bench stimulus changes on the falling edge of its clock,
+and port outputs are read there.
+
+Checks in all runs
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - check
+     - rule
+   * - reset of the clk domain
+     - ``rpt_valid`` and ``smp_ready`` are 0 at each falling edge of ``clk``
+       while ``rst_n`` is low, from the first edge after it falls, because
+       the reset is asserted asynchronously
+   * - settings after ``rst_n``
+     - no sample is taken in the first four clk cycles after ``rst_n``
+       ends, because the settings need two synchronizer stages after the two
+       of the reset release
+   * - reset of the pclk domain
+     - ``apb_pready`` is 0 likewise while ``presetn`` is low
+   * - known outputs
+     - ``rpt_valid``, ``smp_ready``, ``apb_pready`` and ``apb_pslverr`` are
+       known once the reset of their domain has acted, and the report fields
+       are known while ``rpt_valid`` is 1
+   * - report stability
+     - once ``rpt_valid`` is 1 with ``rpt_ready`` at 0, it stays 1 and the
+       fields stay unchanged until the report is transferred
+   * - report order
+     - each transferred report matches the next expected one, and none
+       arrives beyond the expected list
+   * - APB timing
+     - a transfer completes in its first access cycle, with ``apb_prdata``
+       and ``apb_pslverr`` known. An access that starts within four pclk
+       cycles after ``presetn`` ends may take up to four wait states.
+   * - settings write
+     - the ``STATUS`` read that follows a write to a setting shows
+       ``STATUS[0]`` at 1, because no transfer completes within one pclk
+       cycle
+   * - statistics
+     - at the end of each phase, once the engine is idle, the counters agree
+       with the bench (below)
+   * - watchdog
+     - a run fails when it exceeds a simulated time set from the length of
+       its case
+
+The bench follows each accepted sample through the block rules of the
+specification (Data path, Blocks), with the ``CONTROL`` and ``SPREAD`` values
+in force at the block's first sample. From this it knows the complete and
+discarded blocks that ``STAT_BLOCKS`` must show, and the block numbers that
+the reports carry. ``STAT_REPORTS`` must equal the number of reports
+transferred since ``rst_n``. ``STAT_ELAPSED`` must lie within the clk cycles
+from the end of ``rst_n`` to the snapshot request and to its completion, with
+a margin of six cycles for the reset synchronizer. ``STAT_BUSY`` must not
+exceed ``STAT_ELAPSED``, and it must cover at least ``SF * N / 2 + N`` cycles
+for each spectrum of a complete block, because the transform does one
+butterfly per cycle and the peak search takes one bin per cycle.
+``STAT_SPECTRUM[11:0]`` must reach that minimum for the largest SF
+processed, and ``STAT_SPECTRUM[23:16]`` must not exceed 19. While
+``rpt_ready`` stays at 1, ``STAT_SPECTRUM[11:0]`` must not exceed 3,600 and
+``STAT_BUSY`` must not exceed 3,600 cycles for each spectrum, and a run whose
+reports all left that way must have measured a latency. Under back-pressure
+these upper limits do not apply, because a down-chirp spectrum waits for free
+queue entries and that wait is counted.
+
+The engine is taken to be idle when ``STAT_BUSY`` has not changed over 1,000
+clk cycles between two snapshots. A report that arrives after the expected
+ones and an idle engine fails the run.
+
+Runs
+----
+
+The runs are listed in the order of ``design.json``, shortest first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - plusargs
+     - what the run checks
+   * - ``+test=apb``
+     - Reset values of all registers while ``rst_n`` holds the clk domain in
+       reset, when ``STATUS`` reads 1. Read back of each setting with fixed
+       patterns and a walking one, and the range limits of ``SPREAD`` and
+       ``SYMBOLS`` for all 4-bit values. Address bits 1 and 0 are ignored.
+       ``apb_pslverr`` with read data 0 on unmapped addresses, and on writes
+       to ``ID``, ``STATUS`` and the statistics, which change nothing.
+       ``SNAPSHOT`` reads 0 without error. Transfers run back to back. An
+       access whose setup phase falls in the last cycle of ``presetn``, and a
+       read and a write in the first cycle after it. An APB access and a
+       sample in the first cycle after ``rst_n``. The snapshot handshake and
+       merged snapshot requests. Settings through the crossing, judged by
+       ``STAT_BLOCKS`` over blocks of zeros, which give no report: channel
+       mask, enable, short, long and mixed blocks, ``SPREAD`` written three
+       times during a transfer, and ``SPREAD`` changed in mid-block.
+       ``presetn`` alone three times while the clk domain runs, after which
+       the registers and the statistics copies read their reset values, the
+       engine is disabled and its counters are kept.
+   * - ``+test=threshold``
+     - Case ``threshold``: a weak device whose peaks pass only against the
+       floor of the same spectrum, with sums restarting every 8 blocks.
+   * - ``+test=reset_random +seed=5``
+     - Case ``reset``, cut twice by a reset at a point drawn from the seed
+       (``rst_n`` alone or both resets, at any time within a cycle, for 4 to
+       11 cycles), with random stalls on both streams. Reports before each
+       reset must be a prefix of the case's reports. The whole case then
+       runs and must give its reports.
+   * - ``+test=collide``
+     - Case ``collide``: two devices on a shared down bin, on a shared up
+       bin, a cross pair, and three transmitters whose nine pairs all lie
+       apart in timing, so one spectrum gives more than K reports.
+   * - ``+test=detect_sf8``
+     - Case ``detect_sf8``, with a short and a long block that must be
+       discarded.
+   * - ``+test=wrap``
+     - Case ``wrap``: both Doppler signs, timings on both sides of N/2, the
+       largest window and a pair at the modulo wrap, with gaps in the sample
+       stream.
+   * - ``+test=detect_sf9``
+     - Case ``detect_sf9``, whose ``SPREAD`` and ``SYMBOLS`` writes are out
+       of range and must be limited.
+   * - ``+test=reset_clk``
+     - ``rst_n`` alone in mid-traffic (below), then ``rst_n`` at 48 points
+       of a settings transfer, 6.1 ns apart from the edge that ends the last
+       write. After each reset an APB access and a sample follow in the first
+       cycle, and the engine must hold the new set whole. Set 0 enables
+       channel 0 at SF7 and set 1 channel 1 at SF8, and three blocks tell the
+       new set from the old one and from a mix of the two.
+   * - ``+test=detect_sf7 +then=threshold``
+     - Case ``detect_sf7`` at SF7 with channel 6 masked off. Case
+       ``threshold`` then follows at SF8 without a reset, so channel 0 must
+       restart its sums and clear its previous down list. Its reports must
+       be those of a fresh engine, with the block numbers of channel 0
+       advanced by its 10 earlier blocks.
+   * - ``+test=reset_apb``
+     - ``presetn`` alone in mid-traffic, with the sample stream continuing
+       through it and an access whose setup phase falls in the reset. Both
+       resets together in mid-block, then the whole case. ``presetn`` at 48
+       points of a settings transfer, after which the registers read their
+       reset values and the engine holds the reset set whole, so all blocks
+       are discarded.
+   * - ``+test=backpressure +seed=3``
+     - Cases ``collide``, ``detect_sf8``, ``detect_sf7`` and ``workload``
+       in turn, each from a fresh reset, which together detect in all eight
+       channels. Samples are offered without the case's gaps, with random
+       stalls and withdrawn offers. ``rpt_ready`` is held at 0 from the start
+       until ``smp_ready`` has stayed low for 12,000 cycles, longer than two
+       blocks can take, so the engine waits on a full report queue. The
+       spectrum that waits must then show the wait, with
+       ``STAT_SPECTRUM[11:0]`` saturated at 4,095. After that, or at the end
+       of the stream, ``rpt_ready`` is held low for stretches of 4,000 to
+       30,000 cycles, with short random stretches between them. Each report
+       must arrive once and in order, ``smp_ready`` must be seen low, and
+       reports must have been held back for at least 1,000 cycles.
+   * - ``+test=workload``
+     - Case ``workload``: eight channels at SF9 at the real block rate (one
+       sample every 28.75 cycles on average), with ``rpt_ready`` at 1. The
+       engine must not hold a sample back. The run prints the figures below
+       and fails when one is over its limit.
+
+``+cases=LIST`` replaces the case list of ``backpressure`` (comma
+separated), and ``+case_dir=DIR`` reads the cases from another folder.
+
+Reset in mid-traffic
+~~~~~~~~~~~~~~~~~~~~
+
+The case ``reset`` has two streams. ``interrupt.hex`` is sent first, and
+``rst_n`` falls 200 samples into its last block (halfway at SF7). The reports
+seen before the reset must be a prefix of ``interrupt_reports.hex``. After the
+first report ``rpt_ready`` is held at 0, and the reset falls once a report is
+waiting, which must then be dropped. While ``rst_n`` is low the next sample is
+offered, and it must not be taken. After
+the reset the bench reads ``CONTROL`` in the first pclk cycle and offers the
+rest of the interrupted block from the first clk cycle. It then waits,
+without writing anything, until ``STATUS`` shows the settings sent again
+(``STATUS[0]`` at 0 and ``STATUS[2]`` at 1). The rest of the block must be
+discarded, and ``samples.hex`` must then give ``reports.hex``.
+
+``reset_apb`` cuts the same stream with ``presetn`` alone. The interrupted
+block goes on arriving during the reset and may be counted either way,
+because the reset set can land while it arrives. Blocks
+processed after the reset set has landed use its settings, which the model
+does not cover, so from the reset on reports are checked by protocol and
+count only. A block sent once the reset set has landed must be discarded,
+``STAT_ELAPSED`` must not restart, and the counters must agree with the
+bench. For both resets together, the case's settings are written again
+before ``samples.hex`` is sent, and the case's reports must follow.
+
+Case files
+----------
+
+Each case is a folder in ``tests/cases/`` with hexadecimal text files for
+``$readmemh``, one word per line. A file may open with one comment line
+(``//``), and its last line is the all-ones word of its width. A file that is
+missing or has no end marker, or a word with a reserved bit set, fails the
+run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 66
+
+   * - file
+     - bits
+     - word
+   * - ``settings.hex``
+     - 44
+     - ``{addr[11:0], data[31:0]}``, APB writes applied in order, after
+       which the bench waits for ``STATUS[0]`` at 0 and ``STATUS[2]`` at 1
+   * - ``samples.hex``
+     - 48
+     - ``{gap[15:0], 3'b000, last, 1'b0, chan[2:0], i[11:0], q[11:0]}``,
+       where ``gap`` is the number of idle clk cycles before the sample is
+       offered
+   * - ``reports.hex``
+     - 64
+     - ``{8'h00, chan[2:0], timing[9:0], doppler[9:0], score[16:0],
+       symbol[15:0]}`` in delivery order
+   * - ``interrupt.hex``
+     - 48
+     - case ``reset`` only, the stream that ``rst_n`` interrupts
+   * - ``interrupt_reports.hex``
+     - 64
+     - case ``reset`` only, the reports of ``interrupt.hex`` from a fresh
+       engine
+
+The cases write all seven settings, including ``CONTROL``, whose reset value
+leaves the engine disabled.
+
+Figures
+-------
+
+The workload run takes a snapshot before its first sample and another once
+the engine is idle after its last report. It prints three figures, which
+become the sign-off figures ``bench_spectrum_cycles``, ``bench_load_pct`` and
+``bench_report_latency_cycles``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 44 22
+
+   * - line
+     - source
+     - limit
+   * - ``FIGURE spectrum_cycles N``
+     - ``STAT_SPECTRUM[11:0]``
+     - at most 3,600
+   * - ``FIGURE load_pct N``
+     - 100 x the growth of ``STAT_BUSY`` over that of ``STAT_ELAPSED``
+       between the two snapshots
+     - below 50
+   * - ``FIGURE report_latency_cycles N``
+     - ``STAT_SPECTRUM[23:16]``
+     - at most 19
+
+A figure of 0 fails as well, because it means that nothing was measured.
+The load window opens about one block period before the first block
+completes and closes within about 1,000 cycles of the last spectrum, so the
+load reads slightly below the engine's steady load.
+
+Review findings and special cases
+---------------------------------
+
+The findings are those of the design review, and the special cases those of
+the interface specification (Concurrent events, Resets).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - finding or case
+     - run
+   * - R1 root of the halving modulo N
+     - ``wrap``, ``detect_sf7``, ``detect_sf8``, ``detect_sf9``
+   * - R2 detections sharing a peak
+     - ``collide``
+   * - R3 report queue under back-pressure
+     - ``backpressure``
+   * - R8 ``presetn`` during a settings transfer
+     - ``reset_apb`` (48 points), ``reset_clk`` (48 points with ``rst_n``)
+   * - R9 access in the first cycle after ``presetn``
+     - ``apb``, ``reset_apb``, ``reset_random``
+   * - R10 state after reset independent of SRAM contents
+     - ``reset_clk``, ``reset_apb``, ``reset_random``, and all runs in gate
+       simulation from random starts
+   * - S1 three transmitters, more than K reports
+     - ``collide``, ``backpressure``
+   * - S2 rest of a block after ``rst_n``
+     - ``reset_clk``, ``reset_apb``
+   * - S3 settings after ``rst_n`` alone, write during a transfer
+     - ``reset_clk``, ``apb``
+   * - S4 threshold against the floor of the same spectrum
+     - ``threshold``, ``detect_sf7`` (``threshold`` after another SF)
+   * - write during a settings transfer, several writes before one
+     - ``apb``, ``reset_clk``
+   * - ``SNAPSHOT`` written while one is pending
+     - ``apb``
+   * - two blocks complete close together
+     - the case runs whose samples have no gaps
+   * - both raw buffers full
+     - ``backpressure``, and the case runs whose samples have no gaps
+   * - report queue full
+     - ``backpressure``
+   * - ``SPREAD`` changed while a block arrives
+     - ``apb``
+   * - block whose SF differs from its channel's sums
+     - ``detect_sf7`` (followed by ``threshold``)
+   * - ``rst_n`` alone, ``presetn`` alone, both together
+     - ``reset_clk``, ``reset_apb``, ``reset_random``
+   * - a reset in each cycle of a settings transfer
+     - ``reset_clk``, ``reset_apb``
+   * - access and sample in the first cycle after each reset
+     - ``apb``, ``reset_clk``, ``reset_apb``
+
+Findings R4 to R7 and R11 concern the layout and the flow, and are checked
+there.
+
+Limits of the bench
+-------------------
+
+The bench sees the settings of the clk domain only through what the engine
+does with blocks, so a set that lands briefly before it is replaced is not
+seen. This applies to "the earlier set whole or none of it" after
+``presetn``. ``WINDOW``, ``GUARD``, ``THRESHOLD``, ``POWER_SHIFT`` and
+``SYMBOLS`` are seen only through the reports of the model's cases. The fall
+of ``STATUS[2]`` after ``rst_n`` is too short to be seen reliably from the
+pclk side and is not checked. The time at which ``smp_ready`` rises after
+``rst_n`` is checked only against the four-cycle bound above, not against
+the arrival of the settings. ``scan_out`` is not checked, because the
+netlists drive it from the scan chains.
