@@ -30,18 +30,18 @@
     "files": ["tb/chirp_acq_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 13,
+    "seconds": 18,
     "plusargs": [
       "+test=apb",
       "+test=threshold",
       "+test=reset_random +seed=5",
-      "+test=collide",
       "+test=detect_sf8",
-      "+test=wrap",
+      "+test=wrap +then=rounding",
       "+test=detect_sf9",
       "+test=reset_clk",
       "+test=detect_sf7 +then=threshold",
       "+test=reset_apb",
+      "+test=collide +then=crowd",
       "+test=backpressure +seed=3",
       "+test=workload"
     ]

@@ -15,7 +15,7 @@ each entry of the bench's ``plusargs`` in ``design.json``. A run passes when
 its last line is ``BENCH PASS``. An error prints a line that starts with
 ``BENCH FAIL``, and a run stops after 25 of them. The sign-off command runs
 the same bench on the synthesized and the final netlists, from random and
-all-ones start states. The twelve runs take 7 s to 13 s of simulation
+all-ones start states. The twelve runs take 12 s to 18 s of simulation
 together on the RTL, depending on the load of the machine, within the budget
 of 40 s.
 
@@ -140,17 +140,14 @@ The runs are listed in the order of ``design.json``, shortest first.
        11 cycles), with random stalls on both streams. Reports before each
        reset must be a prefix of the case's reports. The whole case then
        runs and must give its reports.
-   * - ``+test=collide``
-     - Case ``collide``: two devices on a shared down bin, on a shared up
-       bin, a cross pair, and three transmitters whose nine pairs all lie
-       apart in timing, so one spectrum gives more than K reports.
    * - ``+test=detect_sf8``
      - Case ``detect_sf8``, with a short and a long block that must be
        discarded.
-   * - ``+test=wrap``
+   * - ``+test=wrap +then=rounding``
      - Case ``wrap``: both Doppler signs, timings on both sides of N/2, the
        largest window and a pair at the modulo wrap, with gaps in the sample
-       stream.
+       stream. Case ``rounding`` then follows at SF7 without a reset
+       (below).
    * - ``+test=detect_sf9``
      - Case ``detect_sf9``, whose ``SPREAD`` and ``SYMBOLS`` writes are out
        of range and must be limited.
@@ -174,19 +171,27 @@ The runs are listed in the order of ``design.json``, shortest first.
        points of a settings transfer, after which the registers read their
        reset values and the engine holds the reset set whole, so all blocks
        are discarded.
+   * - ``+test=collide +then=crowd``
+     - Case ``collide``: two devices on a shared down bin, on a shared up
+       bin, a cross pair, and three transmitters whose nine pairs all lie
+       apart in timing, so one spectrum gives more than K reports. Case
+       ``crowd`` then follows at SF8 without a reset (below).
    * - ``+test=backpressure +seed=3``
-     - Cases ``collide``, ``detect_sf8``, ``detect_sf7`` and ``workload``
-       in turn, each from a fresh reset, which together detect in all eight
-       channels. Samples are offered without the case's gaps, with random
-       stalls and withdrawn offers. ``rpt_ready`` is held at 0 from the start
-       until ``smp_ready`` has stayed low for 12,000 cycles, longer than two
-       blocks can take, so the engine waits on a full report queue. The
+     - Cases ``collide``, ``crowd``, ``detect_sf8``, ``detect_sf7`` and
+       ``workload`` in turn, each from a fresh reset, which together detect in
+       all eight channels. Samples are offered without the case's gaps, with
+       random stalls and withdrawn offers. ``rpt_ready`` is held at 0 from the
+       start until ``smp_ready`` has stayed low for 12,000 cycles, longer than
+       two blocks can take, so the engine waits on a full report queue. The
        spectrum that waits must then show the wait, with
-       ``STAT_SPECTRUM[11:0]`` saturated at 4,095. After that, or at the end
-       of the stream, ``rpt_ready`` is held low for stretches of 4,000 to
-       30,000 cycles, with short random stretches between them. Each report
-       must arrive once and in order, ``smp_ready`` must be seen low, and
-       reports must have been held back for at least 1,000 cycles.
+       ``STAT_SPECTRUM[11:0]`` saturated at 4,095. After that, or at the end of
+       the stream, ``rpt_ready`` is held low for stretches of 4,000 to 30,000
+       cycles, with short random stretches between them. Each report must
+       arrive once and in order, ``smp_ready`` must be seen low, and reports
+       must have been held back for at least 1,000 cycles. In ``crowd`` spectra
+       of 16 reports follow one another, more than the queue can take once K
+       entries are free, so extraction pauses on a full queue while the next
+       block is taken.
    * - ``+test=workload``
      - Case ``workload``: eight channels at SF9 at the real block rate (one
        sample every 28.75 cycles on average), with ``rpt_ready`` at 1. The
@@ -195,6 +200,55 @@ The runs are listed in the order of ``design.json``, shortest first.
 
 ``+cases=LIST`` replaces the case list of ``backpressure`` (comma
 separated), and ``+case_dir=DIR`` reads the cases from another folder.
+
+Crowded spectra
+~~~~~~~~~~~~~~~
+
+Case ``crowd`` runs at SF8 with sums of two blocks, a window of 63 bins and
+a guard of 2 bins. Channels 0 to 3 each carry four devices whose up chirps
+differ widely in strength while their down chirps differ little, so a pair
+of a lower row of the down list often leaves before the pairs of the rows
+above it. All 16 pairs of a channel lie in the window and apart in timing,
+so each spectrum after the first reports every combination of an up entry
+and a down entry, which at K = 4 is the most that a spectrum can give. One
+pair of each spectrum lies within the guard of the timing wrap. Over the
+eight spectra that pair leaves from each of the four rows of the down list
+while pairs outside its guard remain, and a guard interval that wrapped
+wrongly would remove them.
+
+Channel 4 carries two steady devices and, in every second block, a device
+for that block alone whose down peak lies 2, 4, 8, 16, 32, 64, 65, 128 or
+129 bins above the peak of a steady device. The sums restart every two
+blocks, so the added peak never persists, and a report of it shows a wrong
+persistence distance.
+
+Channels 5 to 7 carry four devices each whose down chirps differ more in
+strength, so that in the spectra that report, the rows of the down list
+keep the order of the devices. Their pairs lie in clusters within the guard
+of each other, so the guard removes detections of every row and column.
+Pairs near the timing wrap remove each other in channels 5 and 6, and in
+channel 6 across the wrap. The own pairs of some of these devices are
+removed in every spectrum and must not be reported.
+
+The case generator checks that each added peak of channel 4 reaches the
+final list of its block and is not reported, that every spectrum of
+channels 0 to 3 after the first gives all 16 reports, one of them within
+the guard of the wrap, and that every spectrum of channels 5 to 7 after the
+first loses a detection to the guard, in channel 6 one across the wrap.
+
+Butterfly rounding
+~~~~~~~~~~~~~~~~~~
+
+Case ``rounding`` runs at SF7 without noise, with one device in each of
+channels 0 to 3 and sums of two blocks. The amplitude and phase of each
+device are chosen so that the last butterfly of one of its peak bins has a
+sum exactly one unit below the rounding half point, which must round down.
+Channel 0 covers the real part of a top output, channel 1 its imaginary
+part, and channels 2 and 3 the same parts of a bottom output. A peak bin
+below N/2 is the top output of the last stage and one at N/2 or above its
+bottom output. The case generator checks, for each of the four sums, that
+a transform which rounds that sum up from one unit below the half point
+changes the reports.
 
 Reset in mid-traffic
 ~~~~~~~~~~~~~~~~~~~~
@@ -305,11 +359,12 @@ the interface specification (Concurrent events, Resets).
    * - finding or case
      - run
    * - R1 root of the halving modulo N
-     - ``wrap``, ``detect_sf7``, ``detect_sf8``, ``detect_sf9``
+     - ``wrap``, ``detect_sf7``, ``detect_sf8``, ``detect_sf9``, and
+       ``collide`` (case ``crowd``, guard across the timing wrap)
    * - R2 detections sharing a peak
      - ``collide``
    * - R3 report queue under back-pressure
-     - ``backpressure``
+     - ``backpressure`` (spectra of 16 reports in case ``crowd``)
    * - R8 ``presetn`` during a settings transfer
      - ``reset_apb`` (48 points), ``reset_clk`` (48 points with ``rst_n``)
    * - R9 access in the first cycle after ``presetn``
@@ -318,7 +373,7 @@ the interface specification (Concurrent events, Resets).
      - ``reset_clk``, ``reset_apb``, ``reset_random``, and all runs in gate
        simulation from random starts
    * - S1 three transmitters, more than K reports
-     - ``collide``, ``backpressure``
+     - ``collide`` (with case ``crowd``), ``backpressure``
    * - S2 rest of a block after ``rst_n``
      - ``reset_clk``, ``reset_apb``
    * - S3 settings after ``rst_n`` alone, write during a transfer
@@ -338,7 +393,8 @@ the interface specification (Concurrent events, Resets).
    * - ``SPREAD`` changed while a block arrives
      - ``apb``
    * - block whose SF differs from its channel's sums
-     - ``detect_sf7`` (followed by ``threshold``)
+     - ``detect_sf7`` (followed by ``threshold``), ``collide`` (followed by
+       ``crowd``), ``wrap`` (followed by ``rounding``)
    * - ``rst_n`` alone, ``presetn`` alone, both together
      - ``reset_clk``, ``reset_apb``, ``reset_random``
    * - a reset in each cycle of a settings transfer
@@ -362,3 +418,26 @@ pclk side and is not checked. The time at which ``smp_ready`` rises after
 ``rst_n`` is checked only against the four-cycle bound above, not against
 the arrival of the settings. ``scan_out`` is not checked, because the
 netlists drive it from the scan chains.
+
+Some faults of the design cannot be seen at the ports, and the mutant check
+of the sign-off leaves them as survivors:
+
+- An error in the rounding of a butterfly shows only when a sum lies within
+  a few units of a rounding half point on the way to a reported peak bin.
+  Case ``rounding`` places one sum of each kind one unit below the half
+  point in a final butterfly, and random stimulus almost never reaches the
+  other stages in that way, so an error there can pass.
+- The statistics snapshot may be captured at any clk edge between the
+  request and its completion, so a holding register that is captured again
+  while the handshake is in progress gives statistics that are just as
+  valid.
+- The clk-domain copy of the settings is loaded with the first set after
+  ``rst_n``, before any sample can be taken, so its own reset value is never
+  used.
+- The first bin of a down-chirp spectrum reaches the pair evaluators some
+  ten cycles after its readout starts, so an end of the candidate list load
+  that is signalled a few cycles early changes nothing.
+- Some clock gates only save power, because their registers would reload
+  values that do not change while they are used (the gates of the guard
+  conflict table after its sweep, for example). A gate of that kind that
+  stays open is not seen.

@@ -27,6 +27,8 @@ class Device:
     amplitude: float
     blocks: range = ALWAYS
     reported: bool = True
+    down_amplitude: float = None
+    phase: float = None
 
     def half_bins(self, sf):
         doppler = 2 * self.doppler
@@ -75,8 +77,11 @@ def block_signal(sf, devices, noise, rng):
     for device in devices:
         up, down = device.bins(sf)
         up_phase, down_phase = rng.uniform(0, 2 * np.pi, 2)
+        if device.phase is not None:
+            up_phase = down_phase = device.phase
+        down_amplitude = device.amplitude if device.down_amplitude is None else device.down_amplitude
         signal = signal + device.amplitude * chirp * np.exp(1j * (2 * np.pi * up * index / n + up_phase))
-        signal = signal + device.amplitude * np.conj(chirp) * np.exp(1j * (2 * np.pi * down * index / n + down_phase))
+        signal = signal + down_amplitude * np.conj(chirp) * np.exp(1j * (2 * np.pi * down * index / n + down_phase))
     i = np.clip(np.rint(signal.real), -2048, 2047).astype(int)
     q = np.clip(np.rint(signal.imag), -2048, 2047).astype(int)
     return i.tolist(), q.tolist()
@@ -185,6 +190,13 @@ class TracedModel(model.ChirpModel):
     def reset(self):
         super().reset()
         self.spectra = []
+        self.lists = {}
+
+    def process_block(self, channel, i, q, sf):
+        previous = list(self.down_list[channel]) if sf == self.sums_sf[channel] else []
+        reports = super().process_block(channel, i, q, sf)
+        self.lists[(channel, self.blocks[channel] - 1)] = (self.up_list[channel], self.down_list[channel], previous)
+        return reports
 
     def peak_search(self, channel, down, sums, sf):
         result = super().peak_search(channel, down, sums, sf)
@@ -207,6 +219,52 @@ class PreviousFloorModel(model.ChirpModel):
         self.floors[key] = floor
         entries = model.top_list(sums, model.candidates(sums), self.candidates)
         return model.threshold_prefix(entries, previous, sf, self.settings.threshold)
+
+
+BUTTERFLY_SUMS = ("top real", "top imaginary", "bottom real", "bottom imaginary")
+
+
+def transform_rounding_early(load_re, load_im, sf, part):
+    """The transform with one of the four butterfly sums rounded up from one unit below the half point."""
+    n = 1 << sf
+    order = np.array([model.bit_reverse(index, sf) for index in range(n)])
+    re = np.zeros(n, dtype=np.int64)
+    im = np.zeros(n, dtype=np.int64)
+    re[order] = load_re
+    im[order] = load_im
+
+    exponent = 0
+    butterfly = np.arange(n // 2, dtype=np.int64)
+    for stage in range(sf):
+        half = 1 << stage
+        shift = model.stage_shift(re, im)
+        exponent += shift
+
+        j = butterfly % half
+        top = (butterfly >> stage) * 2 * half + j
+        bottom = top + half
+        wr = model.TWIDDLE_COS[j << (8 - stage)]
+        wi = model.TWIDDLE_SIN[j << (8 - stage)]
+        pr = re[bottom] * wr - im[bottom] * wi
+        pi = im[bottom] * wr + re[bottom] * wi
+        sums = ((re[top] << 15) + pr, (im[top] << 15) + pi, (re[top] << 15) - pr, (im[top] << 15) - pi)
+        rounded = [(value + (1 << (14 + shift)) + int(index == part)) >> (15 + shift) for index, value in enumerate(sums)]
+        re[top], im[top], re[bottom], im[bottom] = rounded
+    return re, im, exponent
+
+
+class EarlyRoundingModel(model.ChirpModel):
+    def __init__(self, settings, candidates, part):
+        self.part = part
+        super().__init__(settings, candidates)
+
+    def spectrum(self, channel, down, i, q, sf, first):
+        re, im = model.dechirp(i, q, sf, down)
+        re, im, exponent = transform_rounding_early(re, im, sf, self.part)
+        q_values = model.power(re, im, exponent, self.settings.power_shift)
+        sums = model.combine(self.sums.get((channel, down)), q_values, first)
+        self.sums[(channel, down)] = sums
+        return self.peak_search(channel, down, sums, sf)
 
 
 def run_model(case, samples, candidates, model_class=TracedModel, **options):
@@ -283,6 +341,73 @@ def three_transmitters(channel):
     return check
 
 
+def all_pairs(channels, blocks):
+    def check(case, engine, reports, candidates):
+        failures = []
+        period = 2 << case.sf
+        guard = 2 * engine.settings.guard
+        for channel in channels:
+            for block in blocks:
+                found = [r for r in reports if r.channel == channel and r.symbol == block]
+                if len(found) != 16:
+                    failures.append("channel %d block %d: %d reports, expected all 16 pairs" % (channel, block, len(found)))
+                if not any(min(r.timing, period - r.timing) <= guard for r in found):
+                    failures.append("channel %d block %d: no report within the guard of the timing wrap" % (channel, block))
+        return failures
+    return check
+
+
+def moved_peaks(channel):
+    def check(case, engine, reports, candidates):
+        failures = []
+        for device in case.main.devices:
+            if device.channel != channel or len(device.blocks) != 1:
+                continue
+            block = device.blocks.start
+            _, down = device.bins(case.sf)
+            if down not in [b for b, _ in engine.lists[(channel, block)][1]]:
+                failures.append("channel %d block %d: the moved down peak at bin %d misses the final list" % (
+                    channel, block, down))
+            if any((r.doppler, r.timing) == device.half_bins(case.sf) for r in reports
+                   if r.channel == channel and r.symbol == block):
+                failures.append("channel %d block %d: the moved down peak at bin %d is reported" % (channel, block, down))
+        return failures
+    return check
+
+
+def guard_removals(channels, blocks, across_wrap):
+    def check(case, engine, reports, candidates):
+        failures = []
+        n = 1 << case.sf
+        guard = 2 * engine.settings.guard
+        for channel in channels:
+            for block in blocks:
+                up_list, down_list, previous = engine.lists[(channel, block)]
+                found = model.detections(up_list, down_list, previous, n, engine.settings.window)
+                kept = {(r.doppler, r.timing) for r in reports if r.channel == channel and r.symbol == block}
+                removed = [item[4] for item in found if (item[3], item[4]) not in kept]
+                if not removed:
+                    failures.append("channel %d block %d: the guard removes no detection" % (channel, block))
+                across = [(a, b) for a in removed for _, b in kept
+                          if abs(a - b) > guard and model.circular_distance(a, b, 2 * n) <= guard]
+                if channel == across_wrap and not across:
+                    failures.append("channel %d block %d: no detection is removed across the timing wrap" % (channel, block))
+        return failures
+    return check
+
+
+def rounding_half_points():
+    def check(case, engine, reports, candidates):
+        failures = []
+        samples, _ = make_samples(case, case.main, np.random.default_rng(case.seed))
+        for part, name in enumerate(BUTTERFLY_SUMS):
+            _, other = run_model(case, samples, candidates, EarlyRoundingModel, part=part)
+            if other == reports:
+                failures.append("rounding: the %s sum rounded up from one unit below the half point changes no report" % name)
+        return failures
+    return check
+
+
 def restart_threshold(channel, restart):
     def check(case, engine, reports, candidates):
         failures = []
@@ -319,6 +444,19 @@ def writes(sf, symbols, window, guard, threshold, power_shift, mask=0xFF):
 
 def rounds(channels, count):
     return [("block", channel) for _ in range(count) for channel in channels]
+
+
+def grid(channel, placements, down_amplitudes, removed=()):
+    """Four devices whose up chirps differ widely in strength, and whose own pairs are reported unless removed."""
+    up_amplitudes = (320, 230, 160, 110)
+    return [Device(channel, doppler, timing, up, down_amplitude=down, reported=index not in removed)
+            for index, ((doppler, timing), up, down) in enumerate(zip(placements, up_amplitudes, down_amplitudes))]
+
+
+def moved_peak(anchor, distance, doppler, block):
+    """A device in one block only, whose down-chirp peak lies distance bins above that of the anchor."""
+    down = anchor.doppler - anchor.timing + distance
+    return Device(anchor.channel, doppler, doppler - down, 200, blocks=range(block, block + 1))
 
 
 def build_cases():
@@ -392,6 +530,39 @@ def build_cases():
         ]),
         checks=[three_transmitters(3)]))
 
+    # pairs apart in timing in channels 0 to 3, down peaks that never persist in channel 4,
+    # and pairs within the guard of each other in channels 5 to 7
+    close = (190, 175, 160, 145)
+    spread = (250, 200, 160, 125)
+    steady = [Device(4, 5, 20, 220), Device(4, -8, -30, 180)]
+    moves = [(0, 2, 3), (1, 4, -4), (0, 8, 6), (1, 16, 2), (0, 32, -3), (0, 64, 3), (1, 65, -4), (0, 128, 6), (1, 129, 2)]
+    cases.append(Case(
+        "crowd", 8, writes(8, 2, 63, 2, 64, 22), noise=48, seed=19,
+        main=Part(
+            rounds(range(8), 3) + rounds([4], 2 * len(moves) - 2),
+            grid(0, [(11.5, 0.5), (-4, 30), (-1, 39), (8, -9)], close)
+            + grid(1, [(11, -21), (4, 16), (15, 35), (-6, -32)], close)
+            + grid(2, [(6, -39), (12, 37), (-4, 27), (3, -7)], close)
+            + grid(3, [(-5, -29), (-16, 30), (15, -22), (5, 38)], close)
+            + steady
+            + [moved_peak(steady[anchor], distance, doppler, 2 * index + 1)
+               for index, (anchor, distance, doppler) in enumerate(moves)]
+            + grid(5, [(8, -16), (-14.5, 0.5), (16.5, 2.5), (-18.5, -8.5)], spread, removed=(1, 2))
+            + grid(6, [(-10, 12), (18, -12), (4, 22), (16, 14)], spread, removed=(1, 2, 3))
+            + grid(7, [(6.5, 5.5), (5, 25), (-8, 16), (-6.5, -3.5)], spread, removed=(2, 3))),
+        checks=[all_pairs(range(4), (1, 2)), moved_peaks(4), guard_removals(range(5, 8), (1, 2), 6)]))
+
+    # noiseless devices, each with a peak bin whose last butterfly lies one unit below a rounding half point
+    cases.append(Case(
+        "rounding", 7, writes(7, 2, 31, 2, 64, 21, mask=0x0F), noise=0, seed=20,
+        main=Part(rounds(range(4), 2), [
+            Device(0, 3, -17, 364, phase=2.653),
+            Device(1, -1, -3, 229, phase=3.603),
+            Device(2, 9, 23, 337, phase=6.084),
+            Device(3, -6, 22, 262, phase=2.63),
+        ]),
+        checks=[rounding_half_points()]))
+
     cases.append(Case(
         "threshold", 8, writes(8, 8, 31, 2, 96, 22), noise=160, seed=23,
         main=Part(rounds([0], 11), [Device(0, 6, -21, 60)]),
@@ -415,8 +586,9 @@ def build_cases():
 
 def describe_devices(part):
     return "; ".join(
-        "ch%d f=%g t=%g A=%g%s" % (
+        "ch%d f=%g t=%g A=%g%s%s" % (
             d.channel, d.doppler, d.timing, d.amplitude,
+            "" if d.down_amplitude is None else "/%g" % d.down_amplitude,
             "" if d.blocks == ALWAYS else " blocks %d-%d" % (d.blocks.start, d.blocks.stop - 1))
         + ("" if d.reported else " (not reported)")
         for d in part.devices)

@@ -389,7 +389,15 @@ module acq_fft (
     wire [32:0] term_ir_high = {product_ir_high[23], product_ir_high, 8'd0};
     wire [32:0] term_ir_low = {{8{product_ir_low[24]}}, product_ir_low};
 
-    reg [31:0] step5_top;
+    // the rounding constant of the stage shift is added to the top operand
+    // here, so that the butterfly sums have two operands
+    reg  [1:0]  stage_shift;
+    wire [18:0] rounding = 19'd1 << stage_shift;
+    wire [18:0] top_real_rounded = {step4_top[31], step4_top[31], step4_top[31:16], 1'b0} + rounding;
+    wire [18:0] top_imag_rounded = {step4_top[15], step4_top[15], step4_top[15:0], 1'b0} + rounding;
+
+    reg [18:0] step5_top_real;
+    reg [18:0] step5_top_imag;
     reg [32:0] product_real;
     reg [32:0] product_imag;
     reg        step5_swap;
@@ -397,7 +405,8 @@ module acq_fft (
     reg [7:0]  step5_address1;
 
     always @(posedge datapath_clk) begin
-        step5_top <= step4_top;
+        step5_top_real <= top_real_rounded;
+        step5_top_imag <= top_imag_rounded;
         product_real <= term_rr_high + term_rr_low - term_ii_high - term_ii_low;
         product_imag <= term_ri_high + term_ri_low + term_ir_high + term_ir_low;
         step5_swap <= step4_swap;
@@ -405,11 +414,9 @@ module acq_fft (
         step5_address1 <= step4_address1;
     end
 
-    // step 6: scaled sums with rounding
-    reg  [1:0]  stage_shift;
-    wire [32:0] rounding = 33'h4000 << stage_shift;
-    wire [32:0] top_scaled_real = {{2{step5_top[31]}}, step5_top[31:16], 15'd0};
-    wire [32:0] top_scaled_imag = {{2{step5_top[15]}}, step5_top[15:0], 15'd0};
+    // step 6: scaled sums
+    wire [32:0] top_scaled_real = {step5_top_real, 14'd0};
+    wire [32:0] top_scaled_imag = {step5_top_imag, 14'd0};
 
     // the low bits only carry into the kept ones
     /* verilator lint_off UNUSEDSIGNAL */
@@ -423,10 +430,10 @@ module acq_fft (
     reg [7:0]  step6_address1;
 
     always @(posedge datapath_clk) begin
-        sum_top_real <= top_scaled_real + product_real + rounding;
-        sum_top_imag <= top_scaled_imag + product_imag + rounding;
-        sum_bottom_real <= top_scaled_real - product_real + rounding;
-        sum_bottom_imag <= top_scaled_imag - product_imag + rounding;
+        sum_top_real <= top_scaled_real + product_real;
+        sum_top_imag <= top_scaled_imag + product_imag;
+        sum_bottom_real <= top_scaled_real - product_real;
+        sum_bottom_imag <= top_scaled_imag - product_imag;
         step6_swap <= step5_swap;
         step6_address0 <= step5_address0;
         step6_address1 <= step5_address1;

@@ -54,24 +54,27 @@ module acq_input (
         port_sample <= {smp_i, smp_q};
     end
 
-    // block in progress
+    // block in progress, with the count's compares kept in flops
     reg [8:0] block_count;
+    reg       block_start;
+    reg       at_last_index;
     reg       block_long;
     reg       block_mixed;
     reg [2:0] current_channel;
     reg [1:0] current_sf;
 
     wire       push = port_valid & port_ready;
-    wire       block_start = block_count == 9'd0;
     wire [2:0] channel_now = block_start ? port_channel : current_channel;
     wire [1:0] sf_now = block_start ? config_sf : current_sf;
-    wire [8:0] last_index_now = (9'd128 << sf_now) - 9'd1;
-    wire       at_last_index = block_count == last_index_now;
+    wire [8:0] before_last_index = (9'd128 << current_sf) - 9'd2;
+    wire       at_before_last = ~block_start & (block_count == before_last_index);
     wire       mixed_now = ~block_start & (block_mixed | (port_channel != current_channel));
     wire       complete = port_last & at_last_index & ~block_long & ~mixed_now & config_enable & config_channel_mask[channel_now];
     wire       completing = push & complete;
 
     reg [8:0] block_count_next;
+    reg       block_start_next;
+    reg       at_last_index_next;
     reg       block_long_next;
     reg       block_mixed_next;
     reg [2:0] current_channel_next;
@@ -79,6 +82,8 @@ module acq_input (
 
     always @* begin
         block_count_next = block_count;
+        block_start_next = block_start;
+        at_last_index_next = at_last_index;
         block_long_next = block_long;
         block_mixed_next = block_mixed;
         current_channel_next = current_channel;
@@ -88,6 +93,8 @@ module acq_input (
             current_sf_next = sf_now;
             if (port_last) begin
                 block_count_next = 9'd0;
+                block_start_next = 1'b1;
+                at_last_index_next = 1'b0;
                 block_long_next = 1'b0;
                 block_mixed_next = 1'b0;
             end else if (at_last_index) begin
@@ -95,6 +102,8 @@ module acq_input (
                 block_mixed_next = mixed_now;
             end else begin
                 block_count_next = block_count + 9'd1;
+                block_start_next = 1'b0;
+                at_last_index_next = at_before_last;
                 block_mixed_next = mixed_now;
             end
         end
@@ -128,18 +137,22 @@ module acq_input (
     wire [1:0] buffer_sf0_next = filled[0] ? sf_now : buffer_sf0;
     wire [1:0] buffer_sf1_next = filled[1] ? sf_now : buffer_sf1;
 
-    wire [1:0] waiting_next = full_next & ~taken_next;
-    wire       block_buffer_next = (&waiting_next) ? older_next : waiting_next[1];
+    // The block outputs follow the registered buffer states, so a block shows
+    // one cycle after it completes, while takes and releases act at once.
+    // This keeps the completion logic off the paths to the sequencer.
+    wire [1:0] waiting = full_released & ~taken_next;
+    wire       block_buffer_next = (&waiting) ? older : waiting[1];
 
     // hold off the sample after one that may complete the block while the other buffer is full
-    wire [8:0] last_index_next = (9'd128 << current_sf_next) - 9'd1;
-    wire       may_complete_next = (block_count_next == last_index_next) & ~block_long_next & ~block_mixed_next;
+    wire       may_complete_next = at_last_index_next & ~block_long_next & ~block_mixed_next;
     wire       other_full_next = fill_buffer_next ? full_next[0] : full_next[1];
     wire       ready_next = config_valid & fill_available_next & ~(smp_ready & other_full_next & may_complete_next);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             block_count <= 9'd0;
+            block_start <= 1'b1;
+            at_last_index <= 1'b0;
             block_long <= 1'b0;
             block_mixed <= 1'b0;
             current_channel <= 3'd0;
@@ -162,6 +175,8 @@ module acq_input (
             block_discarded <= 1'b0;
         end else begin
             block_count <= block_count_next;
+            block_start <= block_start_next;
+            at_last_index <= at_last_index_next;
             block_long <= block_long_next;
             block_mixed <= block_mixed_next;
             current_channel <= current_channel_next;
@@ -176,10 +191,10 @@ module acq_input (
             buffer_sf0 <= buffer_sf0_next;
             buffer_sf1 <= buffer_sf1_next;
             smp_ready <= ready_next;
-            block_ready <= |waiting_next;
+            block_ready <= |waiting;
             block_buffer <= block_buffer_next;
-            block_channel <= block_buffer_next ? buffer_channel1_next : buffer_channel0_next;
-            block_sf <= block_buffer_next ? buffer_sf1_next : buffer_sf0_next;
+            block_channel <= block_buffer_next ? buffer_channel1 : buffer_channel0;
+            block_sf <= block_buffer_next ? buffer_sf1 : buffer_sf0;
             block_accepted <= completing;
             block_discarded <= push & port_last & ~complete;
         end

@@ -205,20 +205,20 @@ module acq_pair #(
     end
   endgenerate
 
-  // extraction context
+  // extraction context, loaded with the last bin so that it is ready when
+  // the final list is
   wire context_clk;
   wire context_load = final_strobe & shadow_enable;
   reg [2:0] context_channel;
   reg [15:0] context_symbol;
   reg [1:0] context_sf;
   reg [9:0] context_mask;
-  reg [10:0] context_period;
   reg [8:0] guard_twice;
   reg guard_all;
 
   acq_clock_gate u_context_gate (
     .clk(clk),
-    .enable(context_load),
+    .enable(last_bin),
     .scan_en(scan_en),
     .gated_clk(context_clk)
   );
@@ -228,22 +228,157 @@ module acq_pair #(
     context_symbol <= pass_symbol;
     context_sf <= pass_sf;
     context_mask <= {bin_mask, 1'b1};
-    context_period <= {period, 1'b0};
     guard_twice <= {pass_guard, 1'b0};
     guard_all <= {1'b0, pass_guard, 1'b0} >= period;
   end
 
-  // the first remaining pair of a row is its strongest, because the up list
-  // is in score order
-  reg [K-1:0] head_valid;
-  reg [16:0] head_score [0:K-1];
-  reg [9:0] head_timing [0:K-1];
-  reg [K-1:0] head_column [0:K-1];
+  // The extraction loop holds only the pair masks. The order of the pairs
+  // and their guard conflicts do not change once the list is final, so they
+  // are tabulated first, which keeps every comparator out of the loop.
 
+  // order of pairs in different rows, registered with the final list: the
+  // lists are in score order, so a pair of a higher row comes first unless
+  // its column is further right
+  wire order_clk;
+
+  acq_clock_gate u_order_gate (
+    .clk(clk),
+    .enable(context_load),
+    .scan_en(scan_en),
+    .gated_clk(order_clk)
+  );
+
+  wire [K*K*K*K-1:0] order_first;
+
+  generate
+    for (g = 0; g < K * K; g = g + 1) begin : order_row
+      for (h = 0; h < K * K; h = h + 1) begin : order_column
+        if ((g / K < h / K) && (g % K > h % K)) begin : compare
+          reg first_pair;
+
+          always @(posedge order_clk) begin
+            first_pair <= pair_score[g*17 +: 17] >= pair_score[h*17 +: 17];
+          end
+
+          assign order_first[g*K*K+h] = first_pair;
+        end else begin : fixed
+          assign order_first[g*K*K+h] = 1'b1;
+        end
+      end
+    end
+  endgenerate
+
+  // guard conflicts, tabulated a group of columns per cycle after the final
+  // list: the guard intervals of the group's pairs are registered first, then
+  // tested against every pair timing
+  localparam GROUP = (K + 3) / 4;
+  localparam SWEEP = (K + GROUP - 1) / GROUP;
+
+  reg [SWEEP-1:0] sweep;
+  wire [SWEEP-1:0] sweep_load = {sweep[SWEEP-2:0], context_load};
+  wire sweep_clk;
+
+  acq_clock_gate u_sweep_gate (
+    .clk(clk),
+    .enable(|sweep_load),
+    .scan_en(scan_en),
+    .gated_clk(sweep_clk)
+  );
+
+  reg [9:0] sweep_low [0:GROUP*K-1];
+  reg [9:0] sweep_high [0:GROUP*K-1];
+  reg [GROUP*K-1:0] sweep_wrap;
+
+  generate
+    for (g = 0; g < GROUP; g = g + 1) begin : sweep_slot
+      for (h = 0; h < K; h = h + 1) begin : sweep_row
+        reg [9:0] timing;
+        integer step_index;
+        wire [10:0] low = {1'b0, timing} - {2'd0, guard_twice};
+        wire [10:0] high = {1'b0, timing} + {2'd0, guard_twice};
+
+        always @* begin
+          timing = 10'd0;
+          for (step_index = 0; step_index < SWEEP; step_index = step_index + 1) begin
+            if (step_index * GROUP + g < K)
+              timing = timing | ({10{sweep_load[step_index]}} & pair_timing[(h*K+step_index*GROUP+g)*10 +: 10]);
+          end
+        end
+
+        // a guard of N bins or more covers every timing
+        always @(posedge sweep_clk) begin
+          sweep_low[g*K+h] <= low[9:0] & context_mask & {10{~guard_all}};
+          sweep_high[g*K+h] <= high[9:0] & context_mask;
+          sweep_wrap[g*K+h] <= guard_all | low[10] | (|(high & ~{1'b0, context_mask}));
+        end
+      end
+    end
+  endgenerate
+
+  // conflict table, one bit for each unordered pair of pairs, written in the
+  // cycle that holds the guard of the pair with the lower column
+  wire [K*K*K*K-1:0] related;
+
+  generate
+    for (g = 0; g < K * K; g = g + 1) begin : relation_row
+      for (h = 0; h < K * K; h = h + 1) begin : relation_column
+        localparam ROW_G = g / K;
+        localparam COLUMN_G = g % K;
+        localparam ROW_H = h / K;
+        localparam COLUMN_H = h % K;
+
+        if (g == h) begin : same
+          assign related[g*K*K+h] = 1'b1;
+        end else if ((COLUMN_G < COLUMN_H) || ((COLUMN_G == COLUMN_H) && (ROW_G < ROW_H))) begin : test
+          localparam SLOT = (COLUMN_G % GROUP) * K + ROW_G;
+          wire relation_clk;
+          wire above = pair_timing[h*10 +: 10] >= sweep_low[SLOT];
+          wire below = pair_timing[h*10 +: 10] <= sweep_high[SLOT];
+          reg conflict_pair;
+
+          acq_clock_gate u_relation_gate (
+            .clk(clk),
+            .enable(sweep[COLUMN_G / GROUP]),
+            .scan_en(scan_en),
+            .gated_clk(relation_clk)
+          );
+
+          always @(posedge relation_clk) begin
+            conflict_pair <= sweep_wrap[SLOT] ? (above | below) : (above & below);
+          end
+
+          assign related[g*K*K+h] = conflict_pair;
+        end else begin : mirror
+          assign related[g*K*K+h] = related[h*K*K+g];
+        end
+      end
+    end
+  endgenerate
+
+  // extraction state
+  reg extracting;
+  reg pick_valid;
   reg record_valid;
   reg [4:0] queue_count;
-  wire room = (queue_count + {4'd0, record_valid}) < 5'd16;
-  wire step = (|head_valid) & room;
+  wire room = (queue_count + {4'd0, pick_valid} + {4'd0, record_valid}) < 5'd16;
+
+  // the first remaining pair of a row is its strongest
+  reg [K*K-1:0] first;
+  reg [K-1:0] row_valid;
+  reg seen;
+
+  always @* begin
+    for (r = 0; r < K; r = r + 1) begin
+      seen = 1'b0;
+      for (i = 0; i < K; i = i + 1) begin
+        first[r*K+i] = mask[r*K+i] & ~seen;
+        seen = seen | mask[r*K+i];
+      end
+      row_valid[r] = seen;
+    end
+  end
+
+  wire step = extracting & (|row_valid) & room;
 
   // winner, ties to the lower row
   wire [K*K-1:0] ahead;
@@ -253,120 +388,54 @@ module acq_pair #(
     for (g = 0; g < K; g = g + 1) begin : contest
       for (h = 0; h < K; h = h + 1) begin : rival
         if (h > g) begin : compare
-          assign ahead[g*K+h] = {head_valid[g], head_score[g]} >= {head_valid[h], head_score[h]};
+          reg leads;
+          integer upper;
+          integer lower;
+
+          always @* begin
+            leads = 1'b0;
+            for (upper = 0; upper < K; upper = upper + 1) begin
+              for (lower = 0; lower < K; lower = lower + 1) begin
+                leads = leads | (first[g*K+upper] & first[h*K+lower] & order_first[(g*K+upper)*K*K+h*K+lower]);
+              end
+            end
+          end
+
+          assign ahead[g*K+h] = row_valid[g] & (~row_valid[h] | leads);
         end else if (h < g) begin : reuse
           assign ahead[g*K+h] = ~ahead[h*K+g];
         end else begin : self
-          assign ahead[g*K+h] = head_valid[g];
+          assign ahead[g*K+h] = row_valid[g];
         end
       end
       assign winner[g] = &ahead[g*K +: K];
     end
   endgenerate
 
-  // guard interval of every head
-  wire [9:0] head_low [0:K-1];
-  wire [9:0] head_high [0:K-1];
-  wire [K-1:0] head_wrap;
-
-  generate
-    for (g = 0; g < K; g = g + 1) begin : interval
-      wire [10:0] low = {1'b0, head_timing[g]} - {2'd0, guard_twice};
-      wire [10:0] high = {1'b0, head_timing[g]} + {2'd0, guard_twice};
-      assign head_low[g] = low[9:0] & context_mask;
-      assign head_high[g] = high[9:0] & context_mask;
-      assign head_wrap[g] = low[10] | (high >= context_period);
-    end
-  endgenerate
-
-  reg [9:0] winner_low;
-  reg [9:0] winner_high;
-  reg winner_wrap;
-  reg [9:0] winner_timing;
-  reg [16:0] winner_score;
-  reg [K-1:0] winner_column;
-
-  always @* begin
-    winner_low = 10'd0;
-    winner_high = 10'd0;
-    winner_wrap = 1'b0;
-    winner_timing = 10'd0;
-    winner_score = 17'd0;
-    winner_column = {K{1'b0}};
-    for (r = 0; r < K; r = r + 1) begin
-      winner_low = winner_low | ({10{winner[r]}} & head_low[r]);
-      winner_high = winner_high | ({10{winner[r]}} & head_high[r]);
-      winner_wrap = winner_wrap | (winner[r] & head_wrap[r]);
-      winner_timing = winner_timing | ({10{winner[r]}} & head_timing[r]);
-      winner_score = winner_score | ({17{winner[r]}} & head_score[r]);
-      winner_column = winner_column | ({K{winner[r]}} & head_column[r]);
-    end
-  end
-
-  // guard clearing
-  wire [K*K-1:0] conflict;
-
-  generate
-    for (g = 0; g < K * K; g = g + 1) begin : guard
-      wire above = pair_timing[g*10 +: 10] >= winner_low;
-      wire below = pair_timing[g*10 +: 10] <= winner_high;
-      assign conflict[g] = guard_all | (winner_wrap ? (above | below) : (above & below));
-    end
-  endgenerate
-
-  reg [K*K-1:0] remaining;
-  reg [K*K-1:0] first;
-  reg [K-1:0] next_valid;
-  reg [16:0] next_score [0:K-1];
-  reg [9:0] next_timing [0:K-1];
-  reg seen;
+  // the reported pair, and every remaining pair within its guard
+  reg [K*K-1:0] winner_pair;
+  reg [K*K-1:0] conflict;
 
   always @* begin
     for (r = 0; r < K; r = r + 1) begin
-      for (i = 0; i < K; i = i + 1) begin
-        if (context_load)
-          remaining[r*K+i] = mask[r*K+i] & final_pass[r];
-        else
-          remaining[r*K+i] = mask[r*K+i] & ~conflict[r*K+i];
-      end
+      winner_pair[r*K +: K] = {K{winner[r]}} & first[r*K +: K];
     end
-    for (r = 0; r < K; r = r + 1) begin
-      seen = 1'b0;
-      next_score[r] = 17'd0;
-      next_timing[r] = 10'd0;
-      for (i = 0; i < K; i = i + 1) begin
-        first[r*K+i] = remaining[r*K+i] & ~seen;
-        seen = seen | remaining[r*K+i];
-        next_score[r] = next_score[r] | ({17{first[r*K+i]}} & pair_score[(r*K+i)*17 +: 17]);
-        next_timing[r] = next_timing[r] | ({10{first[r*K+i]}} & pair_timing[(r*K+i)*10 +: 10]);
-      end
-      next_valid[r] = seen;
-    end
-  end
-
-  wire heads_load = context_load | step;
-  wire heads_clk;
-
-  acq_clock_gate u_heads_gate (
-    .clk(clk),
-    .enable(heads_load),
-    .scan_en(scan_en),
-    .gated_clk(heads_clk)
-  );
-
-  always @(posedge heads_clk) begin
-    for (r = 0; r < K; r = r + 1) begin
-      head_score[r] <= next_score[r];
-      head_timing[r] <= next_timing[r];
-      head_column[r] <= first[r*K +: K];
+    conflict = {K*K{1'b0}};
+    for (r = 0; r < K * K; r = r + 1) begin
+      conflict = conflict | ({K*K{winner_pair[r]}} & related[r*K*K +: K*K]);
     end
   end
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      head_valid <= {K{1'b0}};
-    end else if (heads_load) begin
-      head_valid <= next_valid;
+      sweep <= {SWEEP{1'b0}};
+      extracting <= 1'b0;
+    end else begin
+      sweep <= sweep_load;
+      if (sweep[SWEEP-1])
+        extracting <= 1'b1;
+      else if (~|row_valid)
+        extracting <= 1'b0;
     end
   end
 
@@ -385,50 +454,81 @@ module acq_pair #(
           mask[g*K +: K] <= {K{1'b0}};
         else if (shadow_enable & insert_row[g])
           mask[g*K +: K] <= shifted;
-        else if (heads_load)
-          mask[g*K +: K] <= remaining[g*K +: K];
+        else if (context_load)
+          mask[g*K +: K] <= mask[g*K +: K] & {K{final_pass[g]}};
+        else if (step)
+          mask[g*K +: K] <= mask[g*K +: K] & ~conflict[g*K +: K];
       end
     end
   endgenerate
 
-  // detection record
+  // detection record: the pair is picked in the extraction step, and its
+  // fields are read from the pair rows in the next cycle, which keeps the
+  // table lookup apart from the doppler subtraction
   reg [4:0] extracted;
+  reg pick_first;
   reg record_first;
+  reg [K*K-1:0] pick_pair;
+  reg [9:0] pick_timing;
+  reg [16:0] pick_score;
+  reg [8:0] pick_up;
   reg [9:0] record_timing;
   reg [16:0] record_score;
-  reg [K-1:0] record_column;
   reg [8:0] record_up;
-  wire record_clk;
+  wire pick_clk;
+  wire fields_clk;
 
-  acq_clock_gate u_record_gate (
+  acq_clock_gate u_pick_gate (
     .clk(clk),
     .enable(step),
     .scan_en(scan_en),
-    .gated_clk(record_clk)
+    .gated_clk(pick_clk)
   );
 
-  always @(posedge record_clk) begin
-    record_timing <= winner_timing;
-    record_score <= winner_score;
-    record_column <= winner_column;
+  always @(posedge pick_clk) begin
+    pick_pair <= winner_pair;
   end
 
   always @* begin
-    record_up = 9'd0;
-    for (i = 0; i < K; i = i + 1) begin
-      record_up = record_up | ({9{record_column[i]}} & up_bin[i*9 +: 9]);
+    pick_timing = 10'd0;
+    pick_score = 17'd0;
+    pick_up = 9'd0;
+    for (r = 0; r < K * K; r = r + 1) begin
+      pick_timing = pick_timing | ({10{pick_pair[r]}} & pair_timing[r*10 +: 10]);
+      pick_score = pick_score | ({17{pick_pair[r]}} & pair_score[r*17 +: 17]);
+      pick_up = pick_up | ({9{pick_pair[r]}} & up_bin[(r%K)*9 +: 9]);
     end
+  end
+
+  acq_clock_gate u_fields_gate (
+    .clk(clk),
+    .enable(pick_valid),
+    .scan_en(scan_en),
+    .gated_clk(fields_clk)
+  );
+
+  always @(posedge fields_clk) begin
+    record_timing <= pick_timing;
+    record_score <= pick_score;
+    record_up <= pick_up;
   end
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      pick_valid <= 1'b0;
+      pick_first <= 1'b0;
       record_valid <= 1'b0;
       record_first <= 1'b0;
       extracted <= 5'd0;
     end else begin
-      record_valid <= step;
+      pick_valid <= step;
+      record_valid <= pick_valid;
       if (step)
-        record_first <= (extracted < LIMIT) & ~last_bin;
+        pick_first <= (extracted < LIMIT) & ~last_bin;
+      else if (last_bin)
+        pick_first <= 1'b0;
+      if (pick_valid)
+        record_first <= pick_first & ~last_bin;
       else if (last_bin)
         record_first <= 1'b0;
       if (context_load)
@@ -460,12 +560,17 @@ module acq_pair #(
   reg [3:0] read_pointer;
   reg rpt_first;
 
-  wire transfer = rpt_valid & rpt_ready;
-  wire port_free = ~rpt_valid | transfer;
+  // Everything that the port register loads is chosen without rpt_ready,
+  // which comes late from the pin and only enables the load.
   wire queue_empty = (queue_count == 5'd0);
-  wire from_queue = port_free & ~queue_empty;
-  wire bypass = port_free & queue_empty & record_valid;
-  wire push = record_valid & ~bypass;
+  wire waiting = ~queue_empty | record_valid;
+  wire [WIDTH-1:0] next_data = queue_empty ? record_data : head_data;
+  wire next_first = (queue_empty ? record_first : queue_first[read_pointer]) & ~last_bin;
+  wire transfer = rpt_valid & rpt_ready;
+  wire port_free = ~rpt_valid | rpt_ready;
+  wire load = port_free & waiting;
+  wire from_queue = load & ~queue_empty;
+  wire push = record_valid & ~(port_free & queue_empty);
 
   generate
     for (g = 0; g < DEPTH; g = g + 1) begin : slot
@@ -521,30 +626,41 @@ module acq_pair #(
     end
   end
 
-  always @(posedge clk or negedge rst_n) begin
+  // The report fields load through a clock gate, so that the late load
+  // enable drives one gate pin instead of a mux in front of every field bit.
+  wire port_clk;
+
+  acq_clock_gate u_port_gate (
+    .clk(clk),
+    .enable(load),
+    .scan_en(scan_en),
+    .gated_clk(port_clk)
+  );
+
+  always @(posedge port_clk or negedge rst_n) begin
     if (!rst_n) begin
-      rpt_valid <= 1'b0;
-      rpt_first <= 1'b0;
       rpt_chan <= 3'd0;
       rpt_timing <= 10'd0;
       rpt_doppler <= 10'd0;
       rpt_score <= 17'd0;
       rpt_symbol <= 16'd0;
     end else begin
-      if (from_queue) begin
-        rpt_valid <= 1'b1;
-        rpt_first <= queue_first[read_pointer] & ~last_bin;
-        {rpt_chan, rpt_timing, rpt_doppler, rpt_score, rpt_symbol} <= head_data;
-      end else if (bypass) begin
-        rpt_valid <= 1'b1;
-        rpt_first <= record_first & ~last_bin;
-        {rpt_chan, rpt_timing, rpt_doppler, rpt_score, rpt_symbol} <= record_data;
-      end else begin
-        if (transfer)
-          rpt_valid <= 1'b0;
-        if (last_bin)
-          rpt_first <= 1'b0;
-      end
+      {rpt_chan, rpt_timing, rpt_doppler, rpt_score, rpt_symbol} <= next_data;
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rpt_valid <= 1'b0;
+      rpt_first <= 1'b0;
+    end else if (load) begin
+      rpt_valid <= 1'b1;
+      rpt_first <= next_first;
+    end else begin
+      if (transfer)
+        rpt_valid <= 1'b0;
+      if (last_bin)
+        rpt_first <= 1'b0;
     end
   end
 
@@ -574,6 +690,6 @@ module acq_pair #(
     end
   end
 
-  assign pair_busy = (|head_valid) | record_valid;
+  assign pair_busy = ((|sweep) | extracting) & (|row_valid) | pick_valid | record_valid;
 
 endmodule

@@ -1513,7 +1513,7 @@ module chirp_acq_tb;
     string list;
     int held_samples;
     int held_reports;
-    list = "collide,detect_sf8,detect_sf7,workload";
+    list = "collide,crowd,detect_sf8,detect_sf7,workload";
     void'($value$plusargs("cases=%s", list));
     names.push_back("");
     for (int index = 0; index < list.len(); index++)
