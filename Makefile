@@ -128,5 +128,5 @@ clean-flow:
 	rm -rf $(BUILD)
 
 # clock tree, routing, finishing and hand-off, and the project's own checks
--include flow/backend.mk
+include flow/backend.mk
 include flow/checks.mk

@@ -1,0 +1,104 @@
+# Included by the Makefile after BUILD, RESULTS, LOGS, KIT, THREADS, OPENROAD, COMMON and SDC.
+
+CORNERS = slow typ fast
+MODES = func shift
+BACKEND = flow/backend.tcl $(COMMON)
+SRAMS = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+ECO_BUILD = $(BUILD)/eco
+ECO_RESULTS = $(ECO_BUILD)/results
+
+.PHONY: cts global-route route final views gds handoff eco \
+	check-clocks clock-skew clock-slew clock-trunk test-clock-checks
+
+# clock tree and repair
+$(RESULTS)/4_1_cts.odb: $(RESULTS)/3_3_detail_place.odb flow/cts.tcl $(BACKEND)
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/4_1_cts.log
+
+$(RESULTS)/4_2_repair.odb: $(RESULTS)/4_1_cts.odb flow/repair.tcl $(BACKEND)
+	$(OPENROAD) flow/repair.tcl 2>&1 | tee $(LOGS)/4_2_repair.log
+
+cts: $(RESULTS)/4_2_repair.odb
+
+# routing
+$(RESULTS)/5_1_global_route.odb: $(RESULTS)/4_2_repair.odb flow/route.tcl $(BACKEND)
+	ROUTE_STEP=global $(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/5_1_global_route.log
+
+$(RESULTS)/5_2_detail_route.odb: $(RESULTS)/5_1_global_route.odb flow/route.tcl $(BACKEND)
+	ROUTE_STEP=detail $(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/5_2_detail_route.log
+
+global-route: $(RESULTS)/5_1_global_route.odb
+route: $(RESULTS)/5_2_detail_route.odb
+
+# final database, netlist, constraints, abstract and parasitics
+FINAL = $(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(RESULTS)/6_final.sdc \
+	$(RESULTS)/chirp_acq.lef $(foreach corner,$(CORNERS),$(RESULTS)/6_final_$(corner).spef)
+
+$(FINAL) &: $(RESULTS)/5_2_detail_route.odb flow/finish.tcl $(BACKEND)
+	FINISH_STEP=final $(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/6_final.log
+
+final: $(FINAL)
+
+# timing views, one corner a session
+$(RESULTS)/chirp_acq_%.lib: $(FINAL) flow/finish.tcl flow/backend.tcl $(SDC)
+	FINISH_STEP=view VIEW_CORNER=$* $(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/6_view_$*.log
+
+views: $(foreach corner,$(CORNERS),$(RESULTS)/chirp_acq_$(corner).lib)
+
+# GDS streamed by KLayout from the final DEF
+# The .lyt names its LEF files relative to the DEF's folder, or the vias are lost with only a warning.
+LAYOUT_LEFS = $(KIT)/platform/lef/sg13g2_tech.lef $(KIT)/platform/lef/sg13g2_stdcell.lef \
+	$(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
+LAYOUT_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	$(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+
+$(BUILD)/objects/klayout.lyt: $(KIT)/kit.done
+	mkdir -p $(dir $@)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/platform/sg13g2.lyt --output $@ \
+		--lef-files $(LAYOUT_LEFS) --reference-dir $(RESULTS) --map-files $(KIT)/platform/sg13g2.map
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.def $(BUILD)/objects/klayout.lyt
+	GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
+	klayout -zz -rd design_name=chirp_acq -rd in_def=$(RESULTS)/6_final.def -rd in_files="$(LAYOUT_GDS)" \
+		-rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD)/objects/klayout.lyt \
+		-rd layer_map=$(KIT)/platform/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/6_gds.log
+
+gds: $(RESULTS)/6_final.gds
+
+handoff: gds final views
+
+# ECO on the routed database, into a build of its own
+# Its result stands in for the routed database there, and the hand-off views follow from it as usual.
+$(ECO_RESULTS)/5_2_detail_route.odb: $(FINAL) flow/eco.tcl $(BACKEND)
+	mkdir -p $(ECO_BUILD)/logs
+	FROZEN_BUILD=$(BUILD) FLOW_BUILD=$(ECO_BUILD) openroad -exit -no_init -threads $(THREADS) flow/eco.tcl \
+		2>&1 | tee $(ECO_BUILD)/logs/5_3_eco.log
+
+eco: $(ECO_RESULTS)/5_2_detail_route.odb
+	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) -o $(ECO_RESULTS)/5_2_detail_route.odb handoff
+
+# clock checks on the final layout
+CHECK = CHECK_DB=$(RESULTS)/6_final.odb openroad -exit -no_init -threads $(THREADS)
+
+# every corner runs, and the target fails if any one did
+clock-skew: $(FINAL)
+	(status=0; for corner in $(CORNERS); do \
+		CHECK_CORNER=$$corner CHECK_SPEF=$(RESULTS)/6_final_$$corner.spef $(CHECK) scripts/check_clock_skew.tcl || status=1; \
+	done; exit $$status) 2>&1 | tee $(LOGS)/clock_skew.log
+
+clock-slew: $(FINAL)
+	(status=0; for mode in $(MODES); do for corner in $(CORNERS); do \
+		CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_SPEF=$(RESULTS)/6_final_$$corner.spef \
+		$(CHECK) scripts/check_clock_slew.tcl || status=1; \
+	done; done; exit $$status) 2>&1 | tee $(LOGS)/clock_slew.log
+
+clock-trunk: $(RESULTS)/6_final.odb
+	CHECK_CORNER=slow CHECK_REPORT=$(BUILD)/reports/clock_trunk.rpt $(CHECK) scripts/clock_trunk_report.tcl \
+		2>&1 | tee $(LOGS)/clock_trunk.log
+
+check-clocks: clock-skew clock-slew clock-trunk
+
+# each clock check must fail on a layout built to break it
+test-clock-checks: $(FINAL)
+	$(OPENROAD) scripts/make_bad_clocks.tcl 2>&1 | tee $(LOGS)/bad_clocks.log
+	tests/cases/check_clocks_bad.sh $(BUILD)/bad 2>&1 | tee $(LOGS)/check_clocks_bad.log
