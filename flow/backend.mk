@@ -2,7 +2,13 @@
 
 CORNERS = slow typ fast
 MODES = func shift
-BACKEND = flow/backend.tcl $(COMMON)
+$(eval $(call stamp_rule,backend,flow/backend.tcl))
+$(eval $(call stamp_rule,cts,flow/cts.tcl))
+$(eval $(call stamp_rule,repair,flow/repair.tcl))
+$(eval $(call stamp_rule,route,flow/route.tcl))
+$(eval $(call stamp_rule,finish,flow/finish.tcl))
+$(eval $(call stamp_rule,eco,flow/eco.tcl))
+BACKEND = $(STAMPS)/backend.sum $(COMMON)
 SRAMS = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 ECO_BUILD = $(BUILD)/eco
@@ -12,19 +18,19 @@ ECO_RESULTS = $(ECO_BUILD)/results
 	check-clocks clock-skew clock-slew clock-trunk test-clock-checks
 
 # clock tree and repair
-$(RESULTS)/4_1_cts.odb: $(RESULTS)/3_3_detail_place.odb flow/cts.tcl $(BACKEND)
+$(RESULTS)/4_1_cts.odb: $(RESULTS)/3_3_detail_place.odb $(STAMPS)/cts.sum $(BACKEND)
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/4_1_cts.log
 
-$(RESULTS)/4_2_repair.odb: $(RESULTS)/4_1_cts.odb flow/repair.tcl $(BACKEND)
+$(RESULTS)/4_2_repair.odb: $(RESULTS)/4_1_cts.odb $(STAMPS)/repair.sum $(BACKEND)
 	$(OPENROAD) flow/repair.tcl 2>&1 | tee $(LOGS)/4_2_repair.log
 
 cts: $(RESULTS)/4_2_repair.odb
 
 # routing
-$(RESULTS)/5_1_global_route.odb: $(RESULTS)/4_2_repair.odb flow/route.tcl $(BACKEND)
+$(RESULTS)/5_1_global_route.odb: $(RESULTS)/4_2_repair.odb $(STAMPS)/route.sum $(BACKEND)
 	ROUTE_STEP=global $(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/5_1_global_route.log
 
-$(RESULTS)/5_2_detail_route.odb: $(RESULTS)/5_1_global_route.odb flow/route.tcl $(BACKEND)
+$(RESULTS)/5_2_detail_route.odb: $(RESULTS)/5_1_global_route.odb $(STAMPS)/route.sum $(BACKEND)
 	ROUTE_STEP=detail $(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/5_2_detail_route.log
 
 global-route: $(RESULTS)/5_1_global_route.odb
@@ -34,13 +40,13 @@ route: $(RESULTS)/5_2_detail_route.odb
 FINAL = $(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(RESULTS)/6_final.sdc \
 	$(RESULTS)/chirp_acq.lef $(foreach corner,$(CORNERS),$(RESULTS)/6_final_$(corner).spef)
 
-$(FINAL) &: $(RESULTS)/5_2_detail_route.odb flow/finish.tcl $(BACKEND)
+$(FINAL) &: $(RESULTS)/5_2_detail_route.odb $(STAMPS)/finish.sum $(BACKEND)
 	FINISH_STEP=final $(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/6_final.log
 
 final: $(FINAL)
 
 # timing views, one corner a session
-$(RESULTS)/chirp_acq_%.lib: $(FINAL) flow/finish.tcl flow/backend.tcl $(SDC)
+$(RESULTS)/chirp_acq_%.lib: $(FINAL) $(STAMPS)/finish.sum $(BACKEND)
 	FINISH_STEP=view VIEW_CORNER=$* $(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/6_view_$*.log
 
 views: $(foreach corner,$(CORNERS),$(RESULTS)/chirp_acq_$(corner).lib)
@@ -69,7 +75,7 @@ handoff: gds final views
 
 # ECO on the routed database, into a build of its own
 # Its result stands in for the routed database there, and the hand-off views follow from it as usual.
-$(ECO_RESULTS)/5_2_detail_route.odb: $(FINAL) flow/eco.tcl $(BACKEND)
+$(ECO_RESULTS)/5_2_detail_route.odb: $(FINAL) $(STAMPS)/eco.sum $(BACKEND)
 	mkdir -p $(ECO_BUILD)/logs
 	FROZEN_BUILD=$(BUILD) FLOW_BUILD=$(ECO_BUILD) openroad -exit -no_init -threads $(THREADS) flow/eco.tcl \
 		2>&1 | tee $(ECO_BUILD)/logs/5_3_eco.log
