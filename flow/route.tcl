@@ -72,31 +72,25 @@ if {$step eq "global"} {
         set guides [$net getGuides]
         if {$guides eq ""} { error "clock net [$net getName] has no global route" }
         if {[$net getNonDefaultRule] ne "NULL"} {
-            set upper 0
-            set xl {}; set yl {}; set xh {}; set yh {}
+            # Each lower guide becomes a Metal4 and a Metal5 guide over the same global cells, which keeps
+            # the guides joined.
+            set boxes {}
             foreach guide $guides {
+                if {[[$guide getLayer] getRoutingLevel] >= 4} continue
                 set box [$guide getBox]
-                lappend xl [$box xMin]; lappend yl [$box yMin]; lappend xh [$box xMax]; lappend yh [$box yMax]
-                if {[[$guide getLayer] getRoutingLevel] >= 4} {
-                    incr upper
-                } else {
-                    odb::dbGuide_destroy $guide
-                }
+                dict set boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] 1
+                odb::dbGuide_destroy $guide
             }
-            set span [odb::new_Rect [tcl::mathfunc::min {*}$xl] [tcl::mathfunc::min {*}$yl] \
-                [tcl::mathfunc::max {*}$xh] [tcl::mathfunc::max {*}$yh]]
-            if {$upper == 0} {
-                odb::dbGuide_create $net $metal4 $metal5 $span 0
-                odb::dbGuide_create $net $metal5 $metal4 $span 0
+            foreach corners [dict keys $boxes] {
+                odb::dbGuide_create $net $metal4 $metal5 [odb::new_Rect {*}$corners] 0
+                odb::dbGuide_create $net $metal5 $metal4 [odb::new_Rect {*}$corners] 0
             }
             set pin_boxes {}
             foreach iterm [$net getITerms] { lappend pin_boxes [$iterm getBBox] }
             foreach bterm [$net getBTerms] { lappend pin_boxes [$bterm getBBox] }
             foreach pin_box $pin_boxes {
-                set box [odb::new_Rect [expr {[$pin_box xMin] - $pin_margin}] [expr {[$pin_box yMin] - $pin_margin}] \
+                set column [odb::new_Rect [expr {[$pin_box xMin] - $pin_margin}] [expr {[$pin_box yMin] - $pin_margin}] \
                     [expr {[$pin_box xMax] + $pin_margin}] [expr {[$pin_box yMax] + $pin_margin}]]
-                set column [odb::new_Rect [expr {max([$box xMin], [$span xMin])}] [expr {max([$box yMin], [$span yMin])}] \
-                    [expr {min([$box xMax], [$span xMax])}] [expr {min([$box yMax], [$span yMax])}]]
                 odb::dbGuide_create $net $metal1 $metal2 $column 0
                 odb::dbGuide_create $net $metal2 $metal3 $column 0
                 odb::dbGuide_create $net $metal3 $metal4 $column 0
