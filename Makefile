@@ -41,7 +41,7 @@ $(eval $(call stamp_rule,detail_place,flow/detail_place.tcl))
 COMMON = $(STAMPS)/common.sum $(KIT)/kit.done
 
 .PHONY: all kit synth floorplan place timing check-floorplan test-check-floorplan early ci picture clean-flow \
-	function model-test cases cases-check
+	function model-test cases cases-check signoff
 
 all: place
 
@@ -130,3 +130,8 @@ clean-flow:
 # clock tree, routing, finishing and hand-off, and the project's own checks
 include flow/backend.mk
 include flow/checks.mk
+
+# whole flow to GDS, hand-off views, the sign-off command and the project's own checks
+signoff: handoff check-floorplan check-clocks test-clock-checks xcheck xcheck-bad
+	$(MAKE) --no-print-directory scan-shift scan-shift-bad SCAN_DB=$(RESULTS)/6_final.odb
+	signoff run signoff/chirp_acq.toml
