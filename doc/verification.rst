@@ -184,14 +184,15 @@ The runs are listed in the order of ``design.json``, shortest first.
        start until ``smp_ready`` has stayed low for 12,000 cycles, longer than
        two blocks can take, so the engine waits on a full report queue. The
        spectrum that waits must then show the wait, with
-       ``STAT_SPECTRUM[11:0]`` saturated at 4,095. After that, or at the end of
-       the stream, ``rpt_ready`` is held low for stretches of 4,000 to 30,000
-       cycles, with short random stretches between them. Each report must
-       arrive once and in order, ``smp_ready`` must be seen low, and reports
-       must have been held back for at least 1,000 cycles. In ``crowd`` spectra
-       of 16 reports follow one another, more than the queue can take once K
-       entries are free, so extraction pauses on a full queue while the next
-       block is taken.
+       ``STAT_SPECTRUM[11:0]`` saturated at 4,095. The bench then takes exactly
+       K reports, the room that the waiting down-chirp spectrum needs, and
+       holds ``rpt_ready`` at 0 for 6,000 cycles, three times over. A spectrum
+       with more than K detections (many of those in ``crowd``) thus pauses its
+       extraction on a full queue while the next block is taken. After that, or
+       at the end of the stream, ``rpt_ready`` is held low for stretches of
+       4,000 to 30,000 cycles, with short random stretches between them. Each
+       report must arrive once and in order, ``smp_ready`` must be seen low,
+       and reports must have been held back for at least 1,000 cycles.
    * - ``+test=workload``
      - Case ``workload``: eight channels at SF9 at the real block rate (one
        sample every 28.75 cycles on average), with ``rpt_ready`` at 1. The
@@ -419,8 +420,9 @@ pclk side and is not checked. The time at which ``smp_ready`` rises after
 the arrival of the settings. ``scan_out`` is not checked, because the
 netlists drive it from the scan chains.
 
-Some faults of the design cannot be seen at the ports, and the mutant check
-of the sign-off leaves them as survivors:
+Some faults of the design cannot be seen at the ports. The mutant check of
+the sign-off proves some of them equivalent and leaves the others as
+survivors:
 
 - An error in the rounding of a butterfly shows only when a sum lies within
   a few units of a rounding half point on the way to a reported peak bin.

@@ -24,6 +24,8 @@ module chirp_acq_tb;
   localparam int LOAD_LIMIT_PERCENT = 50;
   localparam int RESET_CYCLES = 4;
   localparam int STALL_CYCLES = 12_000;
+  localparam int TRICKLE_ROUNDS = 3;
+  localparam int TRICKLE_HOLD = 6_000;
   localparam int MAX_SETTINGS = 1024;
   localparam int MAX_SAMPLES = 1 << 18;
   localparam int MAX_INTERRUPT = 1 << 16;
@@ -362,7 +364,7 @@ module chirp_acq_tb;
 
   // report checking
   typedef enum int {REPORTS_NONE, REPORTS_EXACT, REPORTS_PREFIX, REPORTS_ANY} report_mode_t;
-  typedef enum int {READY_ALWAYS, READY_LOW, READY_RANDOM, READY_STRETCH} ready_mode_t;
+  typedef enum int {READY_ALWAYS, READY_LOW, READY_RANDOM, READY_TRICKLE, READY_STRETCH} ready_mode_t;
 
   report_mode_t report_mode = REPORTS_NONE;
   ready_mode_t ready_mode = READY_ALWAYS;
@@ -377,6 +379,9 @@ module chirp_acq_tb;
   bit release_after_stall = 1'b0;
   bit engine_stalled = 1'b0;
   bit stretch_low = 1'b0;
+  int trickle_round = 0;
+  int trickle_left = 0;
+  int trickle_hold = 0;
 
   function automatic string describe(logic [63:0] word);
     return $sformatf("chan %0d timing %0d doppler %0d score %0d symbol %0d",
@@ -386,6 +391,7 @@ module chirp_acq_tb;
   function automatic void take_report(logic [63:0] word);
     port_reports++;
     if (hold_after_report) ready_mode = READY_LOW;
+    if (ready_mode == READY_TRICKLE && trickle_left > 0) trickle_left--;
     case (report_mode)
       REPORTS_NONE: fail({"unexpected report: ", describe(word)});
       REPORTS_ANY: ;
@@ -427,6 +433,24 @@ module chirp_acq_tb;
       READY_ALWAYS: rpt_ready = 1'b1;
       READY_LOW: rpt_ready = 1'b0;
       READY_RANDOM: rpt_ready = random_below(100) < 70;
+      READY_TRICKLE: begin
+        if (trickle_left > 0) begin
+          rpt_ready = 1'b1;
+        end else if (trickle_hold > 0) begin
+          rpt_ready = 1'b0;
+          trickle_hold--;
+        end else if (trickle_round < TRICKLE_ROUNDS - 1) begin
+          trickle_round++;
+          trickle_left = candidates;
+          trickle_hold = TRICKLE_HOLD;
+          rpt_ready = 1'b1;
+        end else begin
+          ready_mode = READY_STRETCH;
+          stretch_low = 1'b0;
+          stretch_left = 1;
+          rpt_ready = 1'b0;
+        end
+      end
       READY_STRETCH: begin
         if (stretch_left == 0) begin
           stretch_low = !stretch_low;
@@ -466,12 +490,15 @@ module chirp_acq_tb;
 
     // smp_ready low for longer than two blocks take means a down-chirp spectrum waits for queue room
     smp_ready_low_run = rst_n && smp_ready !== 1'b1 ? smp_ready_low_run + 1 : 0;
+    // release exactly the K reports of room that a waiting down-chirp spectrum needs, then hold
+    // the rest back, so that its extraction pauses on a full queue while the next block is taken
     if (release_after_stall && smp_ready_low_run >= STALL_CYCLES) begin
       release_after_stall = 1'b0;
       engine_stalled = 1'b1;
-      ready_mode = READY_STRETCH;
-      stretch_low = 1'b0;
-      stretch_left = 1;
+      ready_mode = READY_TRICKLE;
+      trickle_round = 0;
+      trickle_left = candidates;
+      trickle_hold = TRICKLE_HOLD;
     end
 
     report_waiting = rst_n && rpt_valid === 1'b1 && !rpt_ready;
