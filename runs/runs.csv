@@ -10,3 +10,5 @@ p2,RTL at CANDIDATES 4,36951,detailed placement,-5.90,-689.32,-0.68,0.0995,not r
 p3,p2 with the partial blockage in the middle of the column,36951,detailed placement stopped (DPL-0036),,,,0.1000,not routed,,r06_column_middle_density.rst
 p4,p3 with the partial blockage removed before legalization,36951,detailed placement,-5.68,-728.29,-0.68,0.1000,not routed,1758654,r06_column_middle_density.rst
 p5,RTL with later changes to the input; transform and pairing units,39711,detailed placement,-4.21,-494.12,-0.67,0.0988,not routed,1799017,r05_placed_timing.rst
+f1,commit 7b11cce (extraction loop closed in one cycle),39804,clock tree and repair,-0.026,-0.026,0.045,,not routed,1926317,r07_first_full_pass.rst
+f1,commit 7b11cce,39804,global route and repair,-0.374,-1.852,0.051,0,not routed,1936340,r07_first_full_pass.rst
