@@ -23,19 +23,21 @@ Figures name their source: `function` is `signoff run --only lock,design,bench,c
 
 | target | limit | measured | source |
 |---|---|---|---|
-| clk period, slow corner with aging derate | 8.6956 ns | WNS -0.026 ns after the clock tree and repair (estimated parasitics) | f1, stage 4_2 |
+| clk period, slow corner with aging derate | 8.6956 ns | WNS -1.04 ns placed with ideal clocks before repair; -0.026 ns after the clock tree and repair; -0.374 ns after global route and repair (estimated parasitics) | f1, stages 3_3, 4_2, 5_1 |
 | hold, fast corner | >= 0 | +0.045 ns after repair (estimated parasitics) | f1, stage 4_2 |
 | longest spectrum | 3,600 cycles | 3,421 | function, `bench_spectrum_cycles` |
 | engine load, 8 channels at SF9 | < 50% | 45.58% | function, `bench_load_pct` |
 | report latency | 19 cycles | 12 (at K = 4) | function, `bench_report_latency_cycles` |
 | line and branch coverage | 90% | 99.4%, 97.7% | function |
 | mutants caught | 85% and 70% | 90%, 85% | function |
-| outline | 1.5 : 1 | 2,199.96 x 1,466.64 um | f1, floorplan check |
-| utilization at the floorplan | 52% | 52.0% | f1, floorplan check |
-| keep-out | about 6%, at W/3 and H/2 | 5.98% | f1, floorplan check |
+| outline | 1.5 : 1 | 2,205.63 x 1,470.42 um | f1, floorplan check |
+| utilization at the floorplan | 52% | 51.95% | f1, floorplan check |
+| keep-out | about 6%, at W/3 and H/2 | 6.02%, centre 0.09 um from the target | f1, floorplan check |
 | standard cells | about 31,000 | 39,804 logic cells (49,535 with synthesis buffers) | f1, synthesis |
-| max transition | 0.8 ns data, 0.4 ns clock | no violation after repair | f1, stage 4_2 |
-| clk skew | 0.6 ns | not measured on a routed layout yet | |
+| max transition | 0.8 ns data, 0.4 ns clock | none after the repair at the clock tree; 4 slew and 3 fanout violations after global route | f1, stages 4_2, 5_1 |
+| clk skew at the clock tree | 0.6 ns | 0.596 ns slow, 0.344 ns fast (estimated) | f1, stage 4_1 |
+| global route overflow | 0 | 0 | f1, stage 5_1 |
+| clk skew, routed | 0.6 ns | not measured on a routed layout yet | |
 | static IR drop | 2% per rail | not measured by sign-off yet | |
 | DRC, LVS, antennas | none | not run yet | |
 | clock-trunk report | empty | not run yet | |
