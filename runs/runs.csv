@@ -12,3 +12,4 @@ p4,p3 with the partial blockage removed before legalization,36951,detailed place
 p5,RTL with later changes to the input; transform and pairing units,39711,detailed placement,-4.21,-494.12,-0.67,0.0988,not routed,1799017,r05_placed_timing.rst
 f1,commit 7b11cce (extraction loop closed in one cycle),39804,clock tree and repair,-0.026,-0.026,0.045,,not routed,1926317,r07_first_full_pass.rst
 f1,commit 7b11cce,39804,global route and repair,-0.374,-1.852,0.051,0,not routed,1936340,r07_first_full_pass.rst
+f1,commit 7b11cce,39804,detailed route stopped at 20% of the first iteration,,,,0,not finished,1936340,r08_detailed_route_time.rst
