@@ -8,13 +8,13 @@ The specification is `doc/spec.rst` with `doc/interface.rst`; the verification p
 
 ## Status
 
-The RTL, its reference model, the testbench and the flow to a placed and repaired database are in place, and the routed run is in progress. **The design is not signed off**: no whole `signoff run` has been made on a routed GDS yet, so only the checks listed below as measured have been judged. `signoff/pending` lists each known miss with its figure.
+The RTL, its reference model, the testbench and the flow through the clock tree, repair and global routing are in place. Detailed routing of run f1 was stopped at 20% of its first iteration (`runs/r08_detailed_route_time.rst`), so there is no routed database or GDS yet. **The design is not signed off**: no whole `signoff run` has been made on a routed GDS yet, so only the checks listed below as measured have been judged. `signoff/pending` lists each known miss with its figure.
 
 | area | state |
 |---|---|
 | RTL | complete at `CANDIDATES` = 4 (the count nearest the planned 31,000 cells), not yet frozen |
 | testbench | 12 runs, all pass; lines 99.4%, branches 97.7%; mutants 27 of 30 and 17 of 20 caught |
-| flow | synthesis, floorplan, scan, grid, placement, clock tree and repair pass their own checks; routing and finishing stages exist and are being brought up |
+| flow | synthesis, floorplan, scan, grid, placement, clock tree, repair and global routing (no overflow) run; detailed routing is too slow so far, and finishing, views and GDS have not run on the design |
 | own checks | floorplan check (27 items), four-state reset simulation, scan shift through all 8 chains, each seen failing on a planted fault; clock skew, clock slew and clock-trunk scripts exist and need the routed database |
 
 ## Targets and results
