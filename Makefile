@@ -117,6 +117,7 @@ cases:
 	python3 model/make_cases.py --candidates $(CANDIDATES) --out tests/cases
 
 ci: function model-test place check-floorplan test-check-floorplan early xcheck xcheck-bad scan-shift scan-shift-bad
+	@echo "ci: $(words $^) passed, 0 failed"
 
 # layout picture for the documents, reduced to 32 colors to keep the file small
 picture: $(RESULTS)/3_3_detail_place.odb
