@@ -65,7 +65,7 @@ The project needs the installed tools of the machine, which no package registry 
 
 | command | result |
 |---|---|
-| `make ci` | the test command: lock, design, testbench, coverage and mutants through `signoff`, the flow through placement, `signoff --early` on the placed database, the floorplan check and its failing input |
+| `make ci` | the test command (about 15 minutes in a clean clone at commit 4a25d43): lock, design, testbench, coverage and mutants through `signoff`, the flow through placement, `signoff --early` on the placed database, the floorplan check and its failing input |
 | `make place` | synthesis, floorplan, scan replacement, power grid, global placement, chain stitching, detailed placement |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make signoff` | the whole flow to GDS, the hand-off views, `signoff run` and the project's own checks |
