@@ -19,7 +19,7 @@ The RTL, its reference model, the testbench and the flow through the clock tree,
 
 ## Targets and results
 
-Figures name their source: `function` is `signoff run --only lock,design,bench,coverage,mutants` at commit 7b11cce (`build/lead/function`), `f1` is the flow run of that commit recorded in `runs/`.
+Figures name their source: `function` is `signoff run --only lock,design,bench,coverage,mutants` at commit 7b11cce (`make function`, out folder `build/signoff/function`), `f1` is the flow run of that commit recorded in `runs/`.
 
 | target | limit | measured | source |
 |---|---|---|---|
