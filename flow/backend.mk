@@ -67,7 +67,7 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.def $(BUILD)/objects/klayout.lyt
 	GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
 	klayout -zz -rd design_name=chirp_acq -rd in_def=$(RESULTS)/6_final.def -rd in_files="$(LAYOUT_GDS)" \
 		-rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD)/objects/klayout.lyt \
-		-rd layer_map=$(KIT)/platform/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/6_gds.log
+		-rd layer_map=$(abspath $(KIT)/platform/sg13g2.map) -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/6_gds.log
 
 gds: $(RESULTS)/6_final.gds
 

@@ -208,9 +208,27 @@ foreach net [sta::find_all_clk_nets] {
         if {[is_sink [$iterm getInst]]} { lappend sinks $iterm } elseif {[is_tree_cell [$iterm getInst]]} { incr tree_cells }
     }
     if {$sinks eq "" || $tree_cells == 0} continue
+    # Groups of at most 8 sinks within 40 um of their first sink: sinks that the tree builder hung on one
+    # trunk net can lie a millimetre apart, and one buffer between them gave a leaf of 0.67 ns slew.
     set sinks [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $sinks]
-    for {set first 0} {$first < [llength $sinks]} {incr first 8} {
-        set group [lrange $sinks $first [expr {$first + 7}]]
+    set groups {}
+    foreach iterm $sinks {
+        set box [$iterm getBBox]
+        set placed 0
+        for {set g 0} {$g < [llength $groups]} {incr g} {
+            set group [lindex $groups $g]
+            if {[llength $group] >= 8} continue
+            set head [[lindex $group 0] getBBox]
+            set gap [expr {abs([$box xMin] - [$head xMin]) + abs([$box yMin] - [$head yMin])}]
+            if {$gap <= [ord::microns_to_dbu 40.0]} {
+                lset groups $g [linsert $group end $iterm]
+                set placed 1
+                break
+            }
+        }
+        if {!$placed} { lappend groups [list $iterm] }
+    }
+    foreach group $groups {
         set net_option [expr {[llength $group] > 1 ? [list -net [$net getName]] : {}}]
         insert_buffer -buffer_cell sg13g2_buf_8 {*}$net_option -load_pins [lmap iterm $group { sta_pin $iterm }] \
             -location [centroid $group] -buffer_name clkbuf_sinks_$split -net_name clknet_sinks_$split

@@ -118,28 +118,9 @@ if {$step eq "global"} {
     if {![grt::have_routes]} { error "5_1_global_route.odb holds no global routes" }
     set block [ord::get_db_block]
 
-    # clock trunks first, alone on Metal4 and Metal5
-    # With the lower layers open, the router runs trunk wires on Metal2 and Metal3 between nearby pins
-    # whatever their guides say. Without them it climbs straight from each pin by stacked vias.
-    set held {}
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getNonDefaultRule] ne "NULL"} continue
-        foreach guide [$net getGuides] {
-            set box [$guide getBox]
-            lappend held [list $net [$guide getLayer] [$guide getViaLayer] \
-                [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested] [$guide isConnectedToTerm]]
-            odb::dbGuide_destroy $guide
-        }
-    }
-    set_routing_layers -signal Metal4-Metal5
-    detailed_route -output_drc $reports/5_2_trunk_drc.rpt -droute_end_iter 64 -verbose 1
-
-    # then every other net, around the trunks
-    foreach entry $held {
-        lassign $entry net layer via_layer x_min y_min x_max y_max congested terminal
-        set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x_min $y_min $x_max $y_max] $congested]
-        if {$terminal} { $guide setIsConnectedToTerm 1 }
-    }
+    # One pass over every net. Routing the trunks alone first kept every trunk wire on Metal4 and
+    # Metal5, but the pass over the other nets around them then ran for hours at this size. The trunk
+    # guides leave the lower layers only over the pins, which keeps most trunk wire up there.
     set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
     detailed_route \
         -output_drc $reports/5_2_route_drc.rpt \
@@ -148,9 +129,10 @@ if {$step eq "global"} {
         -drc_report_iter_step 5 \
         -verbose 1
 
-    # Each antenna repair costs another pass of the router.
-    for {set pass 0} {$pass < 3 && [check_antennas]} {incr pass} {
-        repair_antennas sg13g2_antennanp
+    # Each antenna repair costs another pass of the router. Three plain passes left one net at a ratio of
+    # 215 (run f1), so the repair keeps a margin and may take five.
+    for {set pass 0} {$pass < 5 && [check_antennas]} {incr pass} {
+        repair_antennas sg13g2_antennanp -ratio_margin 20
         detailed_route \
             -output_drc $reports/5_2_route_drc.rpt \
             -droute_end_iter 64 \

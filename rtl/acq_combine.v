@@ -231,15 +231,17 @@ module acq_combine (
     always @(posedge datapath_clk) begin
         scaled_low <= power_shifted[15:0];
         scaled_overflow <= power_overflow;
-        captured0 <= read_data0;
-        captured1 <= read_data1;
-        captured2 <= read_data2;
-        captured3 <= read_data3;
+        captured0 <= read_data0 & {64{macro_select[0]}};
+        captured1 <= read_data1 & {64{macro_select[1]}};
+        captured2 <= read_data2 & {64{macro_select[2]}};
+        captured3 <= read_data3 & {64{macro_select[3]}};
     end
 
     // step 4: saturated power, and the old sums shifted down one bin per cycle
-    wire [63:0] captured_pair0 = pass_channel[1] ? captured1 : captured0;
-    wire [63:0] captured_pair1 = pass_channel[1] ? captured3 : captured2;
+    // Only the bank of the pass's channel is captured, and the others hold zero, so the old sums
+    // are an OR of the four words: the channel select acts beside each bank one step earlier, and
+    // the path from the banks to the old sums carries no select. The channel is the pass's setting,
+    // which holds from the pass's start until the combine is done.
 
     reg [15:0] power_value;
     reg [63:0] old_sums;
@@ -247,7 +249,7 @@ module acq_combine (
     always @(posedge datapath_clk) begin
         power_value <= scaled_overflow ? 16'hFFFF : scaled_low;
         if (step3_index[1:0] == 2'd0) begin
-            old_sums <= pass_channel[2] ? captured_pair1 : captured_pair0;
+            old_sums <= captured0 | captured1 | captured2 | captured3;
         end else begin
             old_sums <= {16'd0, old_sums[63:16]};
         end
