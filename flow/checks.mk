@@ -4,8 +4,9 @@ CHECKS = build/checks
 SCAN_DB ?= $(RESULTS)/3_3_detail_place.odb
 SCAN_CHAINS ?= $(BUILD)/reports/scan_chains.txt
 SCAN_NETLIST = $(CHECKS)/scan/$(notdir $(basename $(SCAN_DB))).v
+KEEPOUT_POWER ?= build/signoff/chirp_acq/power/instances.tsv
 
-.PHONY: xcheck xcheck-bad scan-shift scan-shift-bad
+.PHONY: xcheck xcheck-bad scan-shift scan-shift-bad keepout-power keepout-power-bad
 
 # four-state reset simulation of the RTL, and of a copy with one reset taken out
 xcheck:
@@ -24,3 +25,11 @@ scan-shift: $(SCAN_NETLIST)
 
 scan-shift-bad: $(SCAN_NETLIST)
 	tests/scan/scan_shift_bad.sh $(SCAN_NETLIST) $(SCAN_CHAINS) $(CHECKS)/scan_bad
+
+# power density around the monitor keep-out from the sign-off power table, and of a copy with the ring cooled
+keepout-power: $(RESULTS)/6_final.odb
+	CHECK_ODB=$(RESULTS)/6_final.odb CHECK_POWER=$(KEEPOUT_POWER) openroad -exit -no_init -threads 1 \
+		scripts/check_keepout_power.tcl 2>&1 | tee $(LOGS)/keepout_power.log
+
+keepout-power-bad: $(RESULTS)/6_final.odb
+	tests/cases/check_keepout_power_bad.sh $(RESULTS)/6_final.odb $(KEEPOUT_POWER) $(CHECKS)/keepout_power_bad
