@@ -42,7 +42,9 @@ if {$step eq "global"} {
     report_stage 5_1_global_route_before_repair
 
     # repair on global-route parasitics
-    repair_design -slew_margin 10 -cap_margin 10
+    # Extracted at the slow corner, run f1's routed layout read up to 1.04 ns of slew against 0.8 and
+    # 83 fF against a macro output's 64 after a repair with margins of 10%, so these keep 25%.
+    repair_design -slew_margin 25 -cap_margin 25
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair_design.rpt
