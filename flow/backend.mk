@@ -3,9 +3,9 @@
 CORNERS = slow typ fast
 MODES = func shift
 $(eval $(call stamp_rule,backend,flow/backend.tcl))
-$(eval $(call stamp_rule,cts,flow/cts.tcl))
+$(eval $(call stamp_rule,cts,flow/cts.tcl flow/clock_tree.tcl))
 $(eval $(call stamp_rule,repair,flow/repair.tcl))
-$(eval $(call stamp_rule,route,flow/route.tcl))
+$(eval $(call stamp_rule,route,flow/route.tcl flow/clock_tree.tcl))
 $(eval $(call stamp_rule,finish,flow/finish.tcl))
 $(eval $(call stamp_rule,eco,flow/eco.tcl))
 BACKEND = $(STAMPS)/backend.sum $(COMMON)
@@ -76,7 +76,8 @@ handoff: gds final views
 # ECO on the routed database, into a build of its own
 # Its result stands in for the routed database there, and the hand-off views follow from it as usual.
 $(ECO_RESULTS)/5_2_detail_route.odb: $(FINAL) $(STAMPS)/eco.sum $(BACKEND)
-	mkdir -p $(ECO_BUILD)/logs
+	mkdir -p $(ECO_BUILD)/logs $(ECO_RESULTS)
+	cp $(RESULTS)/1_synth.v $(ECO_RESULTS)/1_synth.v
 	FROZEN_BUILD=$(BUILD) FLOW_BUILD=$(ECO_BUILD) openroad -exit -no_init -threads $(THREADS) flow/eco.tcl \
 		2>&1 | tee $(ECO_BUILD)/logs/5_3_eco.log
 

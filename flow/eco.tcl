@@ -30,17 +30,32 @@ foreach net [$block getNets] {
 }
 
 # extracted parasitics of the frozen layout
+# The repair times on them, and the resizer estimates only the nets that it changes.
 read_spef -corner slow $frozen/6_final_slow.spef
 read_spef -corner fast $frozen/6_final_fast.spef
 report_stage 5_3_eco_before
 
-# repair with global-route parasitics for the nets that change
-estimate_parasitics -global_routing
+set masters {}
+foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
+
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
+repair_timing -setup -setup_margin 0.03 -repair_tns 100
+repair_timing -hold -hold_margin 0.03 -max_buffer_percent 5
+
+# Cells that the repair left alone are locked while the new and resized ones are legalized, so that
+# few routed nets move.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName] \
+        && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
 detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
 
@@ -59,6 +74,10 @@ detailed_route \
     -output_drc $reports/5_3_eco_drc.rpt \
     -droute_end_iter 64 \
     -verbose 1
+for {set pass 0} {$pass < 3 && [check_antennas]} {incr pass} {
+    repair_antennas sg13g2_antennanp -ratio_margin 20
+    detailed_route -output_drc $reports/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
+}
 check_antennas -report_file $reports/5_3_eco_antennas.rpt
 if {![design_is_routed]} { error "design has unrouted nets" }
 

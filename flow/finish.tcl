@@ -28,13 +28,18 @@ if {$step eq "final"} {
     foreach obstruction [$block getObstructions] { odb::dbObstruction_destroy $obstruction }
     write_def $results/6_final.def
 
-    # parasitics: slow with the kit's maximum RC, typical with its nominal and fast with its minimum
-    set rules_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
-    foreach {corner rules} {slow max typ nom fast min} {
-        define_process_corner -ext_model_index 0 $corner
-        extract_parasitics -ext_model_file $rules_dir/ihp-sg13g2.$rules.magic.rules
-        write_spef $results/6_final_$corner.spef
-    }
+    # parasitics
+    # The kit's nominal pattern rules give the typical corner, and the slow and fast corners take its
+    # capacitance 12% up and down. The kit's magic-derived rule files read about three times the
+    # capacitance on this layout (run f2). Each factor applies to the extracted values.
+    set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+    define_process_corner -ext_model_index 0 typ
+    extract_parasitics -ext_model_file $rules
+    write_spef $results/6_final_typ.spef
+    adjust_rc -cc_factor 1.12 -gndc_factor 1.12
+    write_spef $results/6_final_slow.spef
+    adjust_rc -cc_factor 0.88 -gndc_factor 0.88
+    write_spef $results/6_final_fast.spef
 
 } elseif {$step eq "view"} {
     source flow/backend.tcl

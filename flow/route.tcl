@@ -56,6 +56,14 @@ if {$step eq "global"} {
     detailed_placement
     global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair_timing.rpt
 
+    # clock branches again, on global-route parasitics
+    # A trunk that must go round a macro on Metal4 and Metal5 is longer than the tree assumed, which
+    # left one leaf 0.78 ns late in run f2.
+    source flow/clock_tree.tcl
+    global_route -start_incremental
+    balance_clock_tree refresh_global_route
+    global_route -end_incremental -congestion_report_file $reports/5_1_congestion_clock.rpt
+
     # antennas
     repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
     check_placement -verbose
@@ -72,7 +80,9 @@ if {$step eq "global"} {
     set pin_margin [ord::microns_to_dbu 0.5]
     foreach net [sta::find_all_clk_nets] {
         set guides [$net getGuides]
-        if {$guides eq ""} { error "clock net [$net getName] has no global route" }
+        if {$guides eq "" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            error "clock net [$net getName] has no global route"
+        }
         if {[$net getNonDefaultRule] ne "NULL"} {
             # Each lower guide becomes a Metal4 and a Metal5 guide over the same global cells, which keeps
             # the guides joined.
