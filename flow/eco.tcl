@@ -39,6 +39,29 @@ set masters {}
 foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
 
 global_route -start_incremental
+
+# clock drivers
+# The repair leaves clock nets alone, so a clock buffer whose loads see more than 0.38 ns at the slow
+# corner is sized up here, against the clock limit of 0.4 ns.
+source flow/clock_tree.tcl
+set buffer_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set resized 0
+foreach net [sta::find_all_clk_nets] {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} continue
+    set size [lsearch $buffer_sizes [[[$driver getInst] getMaster] getName]]
+    if {$size < 0 || $size == [llength $buffer_sizes] - 1} continue
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { set worst [expr {max($worst, [pin_slew [sta_pin $iterm] slow])}] }
+    }
+    if {$worst > 0.38} {
+        [$driver getInst] swapMaster [[ord::get_db] findMaster [lindex $buffer_sizes [expr {$size + 1}]]]
+        incr resized
+    }
+}
+puts "clock drivers sized up: $resized"
+
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.03 -repair_tns 100
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 5

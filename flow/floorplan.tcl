@@ -29,10 +29,10 @@ foreach inst [$block getInsts] {
 puts [format "synthesized netlist: %d cells of %.0f um2 without buffers, macros %.0f um2" $cell_count $cell_area $macro_area]
 
 # die and core
-# The core holds cells and macros at the starting utilization, with the keep-out counted in the core.
 # The die is exactly 1.5 to 1. The margins are whole numbers of sites and rows, so that the cells' pins
 # fall on the routing tracks, and the east margin takes what is left of a site.
-set utilization 0.52
+# The outline is frozen with the RTL at 377 rows, the height at which the frozen netlist's cells and
+# macros fill the core to 52%, with the keep-out counted in the core.
 set margin_x 20.16
 set margin_y 22.68
 foreach lib [[ord::get_db] getLibs] {
@@ -42,10 +42,7 @@ foreach lib [[ord::get_db] getLibs] {
 set row_height [um [$site getHeight]]
 set site_width [um [$site getWidth]]
 
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set linear [expr {3 * $margin_y + 2 * $margin_x}]
-set die_height [expr {($linear + sqrt($linear * $linear - 6 * (4 * $margin_x * $margin_y - $core_target))) / 3}]
-set rows [expr {round(($die_height - 2 * $margin_y) / $row_height)}]
+set rows 377
 set die_height [expr {2 * $margin_y + $rows * $row_height}]
 set die_width [expr {1.5 * $die_height}]
 set sites [expr {int(($die_width - 2 * $margin_x) / $site_width)}]
