@@ -482,9 +482,10 @@ With ``A`` the area of cells and macros, the die height ``H`` solves
 ``(1.5 H - 2 * 20.16) * (H - 2 * 22.68) = A / 0.52``
 
 and is rounded to a whole number of 3.78 um rows. The width is ``1.5 H``, and
-the east margin takes what is left of a 0.48 um site. The flow derives the
-outline from the synthesized netlist in this way, and the outline is fixed at
-RTL freeze. The figures below are those of the current netlist.
+the east margin takes what is left of a 0.48 um site.
+
+The RTL is frozen, and so is the outline. The netlist of the frozen RTL
+gives 377 rows, and the floorplan sets that number rather than deriving it.
 
 .. list-table::
    :header-rows: 1
@@ -492,25 +493,25 @@ RTL freeze. The figures below are those of the current netlist.
    * - item
      - value
    * - standard cells, without synthesis buffers
-     - 39,711 cells, 595,446 um2
+     - 39,979 cells, 603,014 um2
    * - macros
      - 9, 1,001,871 um2
    * - core
-     - 2,159.52 x 1,421.28 um (376 rows), 3,069,283 um2
+     - 2,165.28 x 1,425.06 um (377 rows), 3,085,654 um2
    * - utilization at the floorplan
-     - 52.04%
-   * - die
-     - 2,199.96 x 1,466.64 um
+     - 52.0%
+   * - die (frozen)
+     - 2,205.63 x 1,470.42 um, 3,243,202 um2
    * - margins
-     - west 20.16 um, east 20.28 um, south and north 22.68 um
+     - west 20.16 um, east 20.19 um, south and north 22.68 um
 
 Keep-out
 ~~~~~~~~
 
 The keep-out holds the chip's ring-oscillator process and aging monitor. It
 is a square of side ``sqrt(0.06 W H)``, snapped to the site and row grid
-(440.16 x 438.48 um, 5.98% of the outline), centered at a third of the die
-width and half its height (733.32, 733.32 um) to within 0.12 um. It is a
+(441.12 x 442.26 um, 6.02% of the outline), centered at a third of the die
+width and half its height (735.21, 735.21 um) to within 0.09 um. It is a
 routing obstruction on Metal1 to Metal3 and a placement blockage, and no row
 runs through it. Metal4, Metal5 and TopMetal1 cross it. The placement
 blockage and the row cut reach one row further north and south than the
