@@ -108,4 +108,4 @@ check-clocks: clock-skew clock-slew clock-trunk
 # each clock check must fail on a layout built to break it
 test-clock-checks: $(FINAL)
 	$(OPENROAD) scripts/make_bad_clocks.tcl 2>&1 | tee $(LOGS)/bad_clocks.log
-	tests/cases/check_clocks_bad.sh $(BUILD)/bad 2>&1 | tee $(LOGS)/check_clocks_bad.log
+	tests/cases/check_clocks_bad.sh $(BUILD) 2>&1 | tee $(LOGS)/check_clocks_bad.log

@@ -8,7 +8,7 @@ foreach net [sta::find_all_clk_nets] {
         lappend pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
     }
     foreach bterm [$net getBTerms] {
-        lappend pins [get_ports [$bterm getName]]
+        lappend pins [sta::get_port_pin [get_ports [$bterm getName]]]
     }
 }
 if {[llength $pins] == 0} { error "no clock tree found" }

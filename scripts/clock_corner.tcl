@@ -33,17 +33,22 @@ file delete $annotation_file
 
 # A driver whose net has no load is left out of the parasitics, which is right.
 proc load_count {name} {
-    set object [get_pins -quiet $name]
-    if {$object eq ""} { set object [get_ports -quiet $name] }
-    if {$object eq ""} { error "unannotated driver $name not found" }
-    set net [get_nets -quiet -of_objects $object]
-    if {$net eq ""} { return 0 }
-    set loads 0
-    foreach pin [get_pins -quiet -of_objects $net] {
-        if {[get_property $pin direction] eq "input"} { incr loads }
+    set block [ord::get_db_block]
+    set pin [get_pins -quiet $name]
+    if {$pin ne ""} {
+        set net [[sta::sta_to_db_pin $pin] getNet]
+    } elseif {[$block findBTerm $name] ne "NULL"} {
+        set net [[$block findBTerm $name] getNet]
+    } else {
+        error "unannotated driver $name not found"
     }
-    foreach port [get_ports -quiet -of_objects $net] {
-        if {[get_property $port direction] eq "output"} { incr loads }
+    if {$net eq "NULL"} { return 0 }
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { incr loads }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} { incr loads }
     }
     return $loads
 }

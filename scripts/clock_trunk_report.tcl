@@ -16,7 +16,7 @@ foreach name $trunk_layers {
     dict set rule $name spacing [expr {2 * [$layer getSpacing]}]
 }
 
-proc microns {value} { return [format %.3f [ord::dbu_to_microns $value]] }
+proc microns {value} { return [format %.3f [ord::dbu_to_microns [expr {round($value)}]]] }
 proc box_text {box} {
     lassign $box xl yl xh yh
     return "([microns $xl] [microns $yl]) ([microns $xh] [microns $yh])"

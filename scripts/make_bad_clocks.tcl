@@ -20,7 +20,12 @@ foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getNa
 }
 
 # skew and slew: one leaf net's resistance raised a thousandfold in the slow parasitics
-set leaf [lindex $leaves 0]
+# A plain name needs no escapes to be found in the parasitics' name map.
+set leaf ""
+foreach net $leaves {
+    if {[regexp {^[A-Za-z0-9_]+$} [$net getName]]} { set leaf $net; break }
+}
+if {$leaf eq ""} { error "no leaf clock net with a plain name" }
 set source [open $results/6_final_slow.spef]
 set spef [read $source]
 close $source
@@ -35,7 +40,7 @@ set raised 0
 foreach line [split $spef "\n"] {
     if {[regexp {^\*D_NET (\S+)} $line -> name]} { set inside [expr {$name eq $key}] }
     if {[regexp {^\*(CONN|CAP|RES|END)} $line -> section]} {}
-    if {$inside && $section eq "RES" && [regexp {^(\d+ \S+ \S+ )(\S+)$} $line -> head value]} {
+    if {$inside && $section eq "RES" && [regexp {^(\d+ \S+ \S+ )(\S+)\s*$} $line -> head value]} {
         set line "$head[expr {$value * 1000.0}]"
         incr raised
     }
