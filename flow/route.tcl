@@ -48,6 +48,7 @@ if {$step eq "global"} {
     global_route -start_incremental
     balance_clock_tree refresh_global_route
     global_route -end_incremental -congestion_report_file $reports/5_1_congestion_clock.rpt
+    estimate_parasitics -global_routing
     report_stage 5_1_global_route_balanced
 
     # repair on global-route parasitics
