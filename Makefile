@@ -119,9 +119,9 @@ cases:
 ci: function model-test place check-floorplan test-check-floorplan early xcheck xcheck-bad scan-shift scan-shift-bad
 	@echo "ci: $(words $^) passed, 0 failed"
 
-# layout picture for the documents, reduced to 32 colors to keep the file small
-picture: $(RESULTS)/3_3_detail_place.odb
-	PICTURE_DB=$(RESULTS)/3_3_detail_place.odb PICTURE_FILE=$(BUILD)/layout.png QT_QPA_PLATFORM=offscreen \
+# layout picture of the routed block for the documents, reduced to 32 colors to keep the file small
+picture: $(RESULTS)/6_final.odb
+	PICTURE_DB=$(RESULTS)/6_final.odb PICTURE_FILE=$(BUILD)/layout.png QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) scripts/layout_picture.tcl 2>&1 | tee $(LOGS)/picture.log
 	convert $(BUILD)/layout.png -colors 32 -strip doc/layout.png
 

@@ -2,45 +2,49 @@
 
 `chirp_acq` is the preamble acquisition engine of a LEO satellite IoT gateway. It finds chirp-spread (LoRa-type) preambles in the eight 500 kHz uplink channels: every symbol-length block of 12-bit I/Q samples is dechirped both ways, transformed by a 128- to 512-point FFT, squared and summed over 2 to 8 symbols, and the persistent down-chirp peaks are paired with the up-chirp peaks into reports of channel, timing, Doppler, score and block number. It is one flat block in IHP SG13G2 with nine SRAM macros, built for 115 MHz at the slow corner with a long-life aging derate.
 
-<img src="doc/layout.png" width="480" alt="placed layout of chirp_acq">
+<img src="doc/layout.png" width="480" alt="routed layout of chirp_acq, run f2">
 
 The specification is `doc/spec.rst` with `doc/interface.rst`; the verification plan is `doc/verification.rst` and the review of the plan `doc/design_review.rst`. Runs and their records are in `runs/`.
 
 ## Status
 
-The RTL, its reference model, the testbench and the flow through the clock tree, repair and global routing are in place. Detailed routing of run f1 was stopped at 20% of its first iteration (`runs/r08_detailed_route_time.rst`), so there is no routed database or GDS yet. **The design is not signed off**: no whole `signoff run` has been made on a routed GDS yet, so only the checks listed below as measured have been judged. `signoff/pending` lists each known miss with its figure.
+**The design is not signed off.** The RTL is frozen, and so is the outline (2,205.63 x 1,470.42 um). Run f2 went from synthesis to GDS, and a whole `signoff run` judged it in both modes at all three corners (`runs/r10_routed_pass.rst`): 27 checks pass, DRC, LVS, antennas, IR drop, crossings, equivalence and the bench on the netlist among them, and SIGNOFF FAIL comes from setup (-0.205 ns), hold (-0.031 ns), 54 slew misses at the slow corner and the missing run record. The project's own clock skew, clock slew and clock-trunk checks fail on the same layout. `signoff/pending` lists every miss with its figure and cause.
 
 | area | state |
 |---|---|
-| RTL | complete at `CANDIDATES` = 4 (the count nearest the planned 31,000 cells), not yet frozen |
-| testbench | 12 runs, all pass; lines 99.4%, branches 97.7%; mutants 27 of 30 and 17 of 20 caught |
-| flow | synthesis, floorplan, scan, grid, placement, clock tree, repair and global routing (no overflow) run; detailed routing is too slow so far, and finishing, views and GDS have not run on the design |
-| own checks | floorplan check (27 items), four-state reset simulation, scan shift through all 8 chains, each seen failing on a planted fault; clock skew, clock slew and clock-trunk scripts exist and need the routed database |
+| RTL | frozen at `CANDIDATES` = 4 (the count nearest the planned 31,000 cells) |
+| testbench | 12 runs, all pass; lines 99.8%, branches 98.2%; mutants 90% and 85% caught |
+| flow | synthesis to GDS and hand-off views; detailed routing in about 50 minutes at 8 threads; an ECO stage exists but breaks clock nets and is left out of the result |
+| own checks | floorplan (27 items), four-state reset simulation, scan shift through all 8 chains, clock skew, clock slew, clock-trunk report and keep-out power density, each seen failing on a planted fault |
 
 ## Targets and results
 
-Figures name their source: `function` is `signoff run --only lock,design,bench,coverage,mutants` at commit 7b11cce (`make function`, out folder `build/signoff/function`), `f1` is the flow run of that commit recorded in `runs/`.
+Figures name their source: `f2` is the flow run of commit 59adbb6 (`build/f2`), judged by `signoff run` (out folder `build/signoff/f2full`) and by the project's clock checks after commit 843d2e7. `function` is `make function` on the frozen RTL.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| clk period, slow corner with aging derate | 8.6956 ns | WNS -1.04 ns placed with ideal clocks before repair; -0.026 ns after the clock tree and repair; -0.374 ns after global route and repair (estimated parasitics) | f1, stages 3_3, 4_2, 5_1 |
-| hold, fast corner | >= 0 | +0.045 ns after repair (estimated parasitics) | f1, stage 4_2 |
+| clk period, slow corner with aging derate | 8.6956 ns | setup WNS -0.205 ns (func), +1.339 ns (shift) | f2, sign-off |
+| hold, every corner | >= 0 | -0.031 ns at the fast corner, +0.046 ns typical, +0.092 ns slow | f2, sign-off |
+| max transition, data | 0.8 ns | 54 pins over at slow (worst 1.077 ns), 6 at typical, none at fast | f2, sign-off |
+| clock-pin slew at typical | 150 ps | met | f2, sign-off `clocks` |
+| clock tree slew, every pin | 0.4 ns | 0.431 ns at slow on 11 pins; 0.372 typical, 0.332 fast | f2, `make clock-slew` |
+| clk skew | 0.6 ns | 0.683 ns slow, 0.468 ns typical, 0.378 ns fast | f2, `make clock-skew` |
+| port registers against the mean arrival | 0.5 ns (sign-off) | met | f2, sign-off `clocks` |
+| clock-trunk report | empty | 826 findings: 771 trunk segments on Metal2 or Metal3 (647 under 5 um at buffer inputs), 55 leaf segments on Metal4 or Metal5 | f2, `make clock-trunk` |
+| static IR drop | 2% per rail | 0.134% (1.6 mV) | f2, sign-off |
+| DRC, LVS, antennas | none | 0, clean, 0 | f2, sign-off |
+| power, workload | none set | 31.9 mW (clock 15.0 mW, macros 5.9 mW) | f2, sign-off |
+| keep-out among the hottest logic | ring at least as dense as the rest | 1.785 times denser (77th percentile of same-size tiles) | f2, `make keepout-power` on the sign-off power table |
 | longest spectrum | 3,600 cycles | 3,421 | function, `bench_spectrum_cycles` |
 | engine load, 8 channels at SF9 | < 50% | 45.58% | function, `bench_load_pct` |
 | report latency | 19 cycles | 12 (at K = 4) | function, `bench_report_latency_cycles` |
-| line and branch coverage | 90% | 99.4%, 97.7% | function |
-| mutants caught | 85% and 70% | 90%, 85% | function |
-| outline | 1.5 : 1 | 2,205.63 x 1,470.42 um | f1, floorplan check |
-| utilization at the floorplan | 52% | 51.95% | f1, floorplan check |
-| keep-out | about 6%, at W/3 and H/2 | 6.02%, centre 0.09 um from the target | f1, floorplan check |
-| standard cells | about 31,000 | 39,804 logic cells (49,535 with synthesis buffers) | f1, synthesis |
-| max transition | 0.8 ns data, 0.4 ns clock | none after the repair at the clock tree; 4 slew and 3 fanout violations after global route | f1, stages 4_2, 5_1 |
-| clk skew at the clock tree | 0.6 ns | 0.596 ns slow, 0.344 ns fast (estimated) | f1, stage 4_1 |
-| global route overflow | 0 | 0 | f1, stage 5_1 |
-| clk skew, routed | 0.6 ns | not measured on a routed layout yet | |
-| static IR drop | 2% per rail | not measured by sign-off yet | |
-| DRC, LVS, antennas | none | not run yet | |
-| clock-trunk report | empty | not run yet | |
+| line and branch coverage | 90% | 99.8%, 98.2% | f2, sign-off |
+| mutants caught | 85% and 70% | 90%, 85% | f2, sign-off |
+| outline | 1.5 : 1 | 2,205.63 x 1,470.42 um, frozen | f2, sign-off |
+| utilization at the floorplan | 52% | 52.0% | f2, floorplan |
+| keep-out | about 6%, at W/3 and H/2 | 6.02%, centre within 0.09 um | floorplan check |
+| standard cells | about 31,000 | 39,977 logic cells (49,748 with synthesis buffers) | f2, sign-off |
+| global route overflow | 0 | 0 | f2, stage 5_1 |
 
 ## Tools
 
@@ -65,7 +69,9 @@ The project needs the installed tools of the machine, which no package registry 
 
 | command | result |
 |---|---|
-| `make ci` | the test command (about 15 minutes in a clean clone at commit 4a25d43): lock, design, testbench, coverage and mutants through `signoff`, the flow through placement, `signoff --early` on the placed database, the floorplan check and its failing input |
+| `make ci` | the test command (about 13 minutes in a clean clone at commit 7d87d3a): lock, design, testbench, coverage and mutants through `signoff`, the flow through placement, `signoff --early` on the placed database, the floorplan check, the four-state reset simulation and the scan shift simulation, each with its failing input |
 | `make place` | synthesis, floorplan, scan replacement, power grid, global placement, chain stitching, detailed placement |
 | `make cases` | regenerates `tests/cases/` from the reference model |
-| `make signoff` | the whole flow to GDS, the hand-off views, `signoff run` and the project's own checks |
+| `make handoff` | the flow to GDS, LEF, Liberty at three corners, netlist, SPEF and SDC in `build/flow/results` |
+| `make signoff` | the whole flow to GDS, the hand-off views, `signoff run` and every own check; fails if any one failed |
+| `make eco` | the ECO stage on the routed database, into `build/flow/eco` (breaks clock nets, see `runs/r10_routed_pass.rst`) |
