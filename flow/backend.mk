@@ -5,7 +5,7 @@ MODES = func shift
 $(eval $(call stamp_rule,backend,flow/backend.tcl))
 $(eval $(call stamp_rule,cts,flow/cts.tcl flow/clock_tree.tcl))
 $(eval $(call stamp_rule,repair,flow/repair.tcl))
-$(eval $(call stamp_rule,route,flow/route.tcl flow/clock_tree.tcl))
+$(eval $(call stamp_rule,route,flow/route.tcl))
 $(eval $(call stamp_rule,finish,flow/finish.tcl))
 $(eval $(call stamp_rule,eco,flow/eco.tcl))
 BACKEND = $(STAMPS)/backend.sum $(COMMON)

@@ -41,16 +41,6 @@ if {$step eq "global"} {
     estimate_parasitics -global_routing
     report_stage 5_1_global_route_before_repair
 
-    # clock branches again, on global-route parasitics
-    # A trunk that must go round a macro on Metal4 and Metal5 is longer than the tree assumed, which
-    # left one leaf 0.78 ns late in run f2. The repair follows, since the moves shift hold.
-    source flow/clock_tree.tcl
-    global_route -start_incremental
-    balance_clock_tree refresh_global_route
-    global_route -end_incremental -congestion_report_file $reports/5_1_congestion_clock.rpt
-    estimate_parasitics -global_routing
-    report_stage 5_1_global_route_balanced
-
     # repair on global-route parasitics
     # Extracted at the slow corner, run f1's routed layout read up to 1.04 ns of slew against 0.8 and
     # 83 fF against a macro output's 64 after a repair with margins of 10%, and run f2's still 1.08 ns
