@@ -110,3 +110,43 @@ the router's rip-up broke 140 clock nets with their double-width rule::
 
 Setup also read -0.434 ns after it. The ECO stage is therefore not part of
 the result, and the last violations are met by margins in the flow instead.
+
+The scan shift simulation passes on the routed f2 netlist through all eight
+chains (``make scan-shift SCAN_DB=build/f2/results/6_final.odb``)::
+
+    SCAN chain 7: 295 flops, 256 bits out after 295 cycles as shifted in
+    SCAN PASS every chain
+
+Clock balancing, runs f3 to f3c
+-------------------------------
+
+The skew of f2's tree, 0.938 ns at the slow corner before routing, comes
+from two causes. The branches that serve the cells west of the monitor
+keep-out end on its edge, so the leaves of the west edge, the sample port
+registers among them, were fed over 500 to 700 um of wire and lagged the
+mean arrival by up to 0.83 ns. And the tree builder balances gated subtrees
+only coarsely. Commit 0143cf9 feeds each clock gate whose sinks' range is
+off its clock's mean, and then each leaf that lags the mean by more than
+0.12 ns, from the net of its own buffer tree that brings it closest, and
+undoes every move that does not help. On f2's placement (run f3) the tree
+report read::
+
+    slow  clk  sinks  5471  latency 2.710 to 3.471  skew 0.761  sink slew 0.127  port registers within 0.313 of mean 2.804
+    fast  clk  sinks  5471  latency 1.302 to 1.726  skew 0.424  sink slew 0.109  port registers within 0.119 of mean 1.372
+
+against 0.938 ns and 0.534 ns before, and every macro now leads its flops
+by 0.125 to 0.250 ns, where four had been outside that window.
+
+Run f3 then stopped at global route on a clock net that a move had left
+without a load; such buffers are now removed. Its rerun placed the same
+moves again on global-route parasitics after the hold repair, which left
+-0.668 ns of hold at the slow corner, and its detailed route was lost when
+the script changed during the run. Run f3b moved the clock moves ahead of
+the repair and stopped twice with::
+
+    [ERROR EST-0104] inconsistent parasitics state
+
+at the first repair after the incremental global routes. The moves at
+global route were taken out again, and run f3c routes f3's tree with the
+repair margins widened to 35% for slew and capacitance and 0.08 ns for
+hold.
