@@ -443,3 +443,17 @@ survivors:
   values that do not change while they are used (the gates of the guard
   conflict table after its sweep, for example). A gate of that kind that
   stays open is not seen.
+- A report's first-in-spectrum flag is cleared at the last bin of a
+  down-chirp readout only while a pick is in flight. A readout starts only
+  when the pairing logic is idle, so no pick is in flight at its last bin,
+  and a fault in that term is not seen.
+- The end of a pass waits for both the combining write-back and the list
+  store, and the list store always ends at least four cycles later. A fault
+  that lets the pass end one cycle later stays within the specification's
+  cycle bounds and is not seen.
+- A candidate-list load that is reported done as soon as it starts is
+  not seen when the load is issued during the transform, some 500 cycles
+  before the readout. It may be seen when the load is held back by an
+  extraction that paused on a full report queue, so that the readout starts
+  with the load. No case reaches that state yet (survivor 98 of the sign-off
+  run on f2, listed in the sign-off's pending items).
