@@ -150,3 +150,67 @@ at the first repair after the incremental global routes. The moves at
 global route were taken out again, and run f3c routes f3's tree with the
 repair margins widened to 35% for slew and capacitance and 0.08 ns for
 hold.
+
+Run f3c
+-------
+
+Run f3c routed f3's tree (commit 3aedb35's flow) and was judged by a whole
+sign-off run (out folder ``build/signoff/f3c``). Setup and hold are met in
+both modes at every corner, and 26 checks pass, DRC (0 violations), LVS,
+antennas, IR drop (0.126%), the RTL comparison and the mutants among them::
+
+    FAIL  electrical   11 of 20 items passed, 211 s
+            fail fanout/func/slow_1p08V_125C: 10 pins over; worst delaybuf_42_clk/X 18 (at most 8), clkbuf_5_24_0_clk_regs/X 16 (at most 8)
+            fail slew/func/slow_1p08V_125C: 5 pins over; worst u_pair.slot[0].data[21]$_DFF_P_/SCD 1.025 ns (at most 0.8), _66069_/A1 1.022 ns (at most 0.8)
+    FAIL  clocks       15 of 16 items passed, 313 s
+            fail port_skew/func/slow_1p08V_125C/clk: 0.64534 ns (at most 0.5), u_input.port_sample[9]$_DFF_P_/CLK at 1.991, mean 2.636; 16 of 136 port registers over
+    SIGNOFF FAIL chirp_acq (not signed off): 26 passed; failed: slack, clocks, electrical; open: record
+
+The slack check failed only on pending rows of f2 that no longer had a
+miss under them; the rows were replaced by f3c's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - f2
+     - f3c
+   * - setup WNS, func, slow
+     - -0.205 ns
+     - +0.018 ns
+   * - hold WNS, fast
+     - -0.031 ns
+     - +0.032 ns
+   * - data slew misses at slow
+     - 54 (worst 1.077 ns)
+     - 5 (worst 1.025 ns)
+   * - clock fanout misses
+     - 0
+     - 10 (worst 18)
+   * - port registers against the mean
+     - met
+     - 0.645 ns, 16 registers
+   * - clk skew, slow / typical / fast
+     - 0.683 / 0.468 / 0.378 ns
+     - 1.347 / 0.858 / 0.635 ns
+   * - clock tree slew at slow
+     - 0.431 ns on 11 pins
+     - 0.465 ns on 5 pins
+   * - clock-trunk findings
+     - 826
+     - 813
+   * - power, workload
+     - 31.9 mW
+     - 32.2 mW
+   * - keep-out ring against the rest
+     - 1.785
+     - 1.691
+
+The wider repair margins met timing. The clock moves after the tree made
+the skew worse once routed: the west-edge leaves, the sample port registers
+among them, were moved on a straight-wire estimate and arrive up to 0.65 ns
+early, and the moved branches were hung on trunk nets without counting
+their loads, which breaks the kit's fanout limit of 8. The next run needs
+the moves to skip feeds that already carry eight loads and to judge a move
+on global-route parasitics once the EST-0104 stop is understood. The scan
+shift simulation passes through all eight chains of f3c's netlist.

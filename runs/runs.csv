@@ -19,3 +19,6 @@ f2,commit 59adbb6,39979,global route and repair,-0.989,-2.950,0.050,0,not routed
 f2,commit 59adbb6,39979,GDS and whole sign-off (extracted),-0.205,-0.407,-0.031,0,0,1939330,r10_routed_pass.rst
 f2 eco,ECO stage on f2,39979,GDS and sign-off (140 clock nets open),-0.434,-1.505,-0.042,,0,,r10_routed_pass.rst
 f3,commit 0143cf9 (clock balancing after the tree),39979,global route stopped on a clock net with no load,,,,,not routed,,r10_routed_pass.rst
+f3b,f3 tree with clock moves at global route,39979,global route stopped (EST-0104),,,,,not routed,,r10_routed_pass.rst
+f3c,commit 3aedb35 (f3 tree; repair margins 35% and 0.08 ns),39979,global route and repair,-0.042,-0.076,0.080,0,not routed,,r10_routed_pass.rst
+f3c,commit 3aedb35,39979,GDS and whole sign-off (extracted),0.018,0,0.032,0,0,1944541,r10_routed_pass.rst
