@@ -65,3 +65,19 @@ max = 50
 [[goal]]
 figure = "bench_report_latency_cycles"
 max = 19
+
+# Outline frozen at RTL freeze: 2,205.63 x 1,470.42 um (1.5 : 1, 52% starting utilization).
+[[goal]]
+figure = "die_area_um2"
+min = 3243190
+max = 3243215
+
+[[goal]]
+figure = "die_width_um"
+min = 2205.62
+max = 2205.64
+
+[[goal]]
+figure = "die_height_um"
+min = 1470.41
+max = 1470.43
