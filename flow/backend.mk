@@ -14,8 +14,8 @@ SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 ECO_BUILD = $(BUILD)/eco
 ECO_RESULTS = $(ECO_BUILD)/results
 
-.PHONY: cts global-route route final views gds handoff eco \
-	check-clocks clock-skew clock-slew clock-trunk test-clock-checks
+.PHONY: cts global-route route final lef views gds handoff eco \
+	check-clocks clock-skew clock-slew clock-trunk clock-trunk-jog test-clock-checks
 
 # clock tree and repair
 $(RESULTS)/4_1_cts.odb: $(RESULTS)/3_3_detail_place.odb $(STAMPS)/cts.sum $(BACKEND)
@@ -36,14 +36,21 @@ $(RESULTS)/5_2_detail_route.odb: $(RESULTS)/5_1_global_route.odb $(STAMPS)/route
 global-route: $(RESULTS)/5_1_global_route.odb
 route: $(RESULTS)/5_2_detail_route.odb
 
-# final database, netlist, constraints, abstract and parasitics
+# final database, netlist, constraints and parasitics
 FINAL = $(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(RESULTS)/6_final.sdc \
-	$(RESULTS)/chirp_acq.lef $(foreach corner,$(CORNERS),$(RESULTS)/6_final_$(corner).spef)
+	$(foreach corner,$(CORNERS),$(RESULTS)/6_final_$(corner).spef)
 
 $(FINAL) &: $(RESULTS)/5_2_detail_route.odb $(STAMPS)/finish.sum $(BACKEND)
 	FINISH_STEP=final $(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/6_final.log
 
 final: $(FINAL)
+
+# abstract from the final database
+$(RESULTS)/chirp_acq.lef: $(RESULTS)/6_final.odb scripts/abstract_lef.tcl scripts/geometry.tcl
+	LEF_DB=$(RESULTS)/6_final.odb LEF_FILE=$@ openroad -exit -no_init -threads 1 scripts/abstract_lef.tcl \
+		2>&1 | tee $(LOGS)/6_abstract.log
+
+lef: $(RESULTS)/chirp_acq.lef
 
 # timing views, one corner a session
 $(RESULTS)/chirp_acq_%.lib: $(FINAL) $(STAMPS)/finish.sum $(BACKEND)
@@ -71,7 +78,7 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.def $(BUILD)/objects/klayout.lyt
 
 gds: $(RESULTS)/6_final.gds
 
-handoff: gds final views
+handoff: gds final views lef
 
 # ECO on the routed database, into a build of its own
 # Its result stands in for the routed database there, and the hand-off views follow from it as usual.
@@ -105,7 +112,11 @@ clock-trunk: $(RESULTS)/6_final.odb
 
 check-clocks: clock-skew clock-slew clock-trunk
 
+# the trunk report on a copy with a Metal2 jog in a trunk net's pin via stack
+clock-trunk-jog: $(RESULTS)/6_final.odb
+	tests/cases/check_clock_trunk_jog.sh $(RESULTS)/6_final.odb $(BUILD)/bad/trunk_jog 2>&1 | tee $(LOGS)/clock_trunk_jog.log
+
 # each clock check must fail on a layout built to break it
-test-clock-checks: $(FINAL)
+test-clock-checks: $(FINAL) clock-trunk-jog
 	$(OPENROAD) scripts/make_bad_clocks.tcl 2>&1 | tee $(LOGS)/bad_clocks.log
 	tests/cases/check_clocks_bad.sh $(BUILD) 2>&1 | tee $(LOGS)/check_clocks_bad.log
