@@ -6,7 +6,8 @@ SCAN_CHAINS ?= $(BUILD)/reports/scan_chains.txt
 SCAN_NETLIST = $(CHECKS)/scan/$(notdir $(basename $(SCAN_DB))).v
 KEEPOUT_POWER ?= build/signoff/chirp_acq/power/instances.tsv
 
-.PHONY: xcheck xcheck-bad scan-shift scan-shift-bad keepout-power keepout-power-bad
+.PHONY: xcheck xcheck-bad scan-shift scan-shift-bad keepout-power keepout-power-bad check-lef check-lef-bad \
+	lef-view pin-table
 
 # four-state reset simulation of the RTL, and of a copy with one reset taken out
 xcheck:
@@ -33,3 +34,21 @@ keepout-power: $(RESULTS)/6_final.odb
 
 keepout-power-bad: $(RESULTS)/6_final.odb
 	tests/cases/check_keepout_power_bad.sh $(RESULTS)/6_final.odb $(KEEPOUT_POWER) $(CHECKS)/keepout_power_bad
+
+# abstract against the routed database, and a copy with one pin moved
+check-lef: $(RESULTS)/chirp_acq.lef
+	CHECK_DB=$(RESULTS)/6_final.odb CHECK_LEF=$(RESULTS)/chirp_acq.lef openroad -exit -no_init -threads 1 \
+		scripts/check_lef.tcl 2>&1 | tee $(LOGS)/check_lef.log
+
+check-lef-bad: $(RESULTS)/chirp_acq.lef
+	tests/cases/check_lef_bad.sh $(RESULTS)/6_final.odb $(RESULTS)/chirp_acq.lef $(CHECKS)/lef_bad
+
+# committed views of the routed database: the abstract for integration and the pin table
+lef-view: $(RESULTS)/chirp_acq.lef
+	cp $(RESULTS)/chirp_acq.lef signoff/views/chirp_acq.lef
+
+pin-table: $(RESULTS)/6_final.odb
+	PIN_DB=$(RESULTS)/6_final.odb PIN_TABLE=doc/pins.rst openroad -exit -no_init -threads 1 scripts/pin_table.tcl
+
+# timing views and the run-time kit
+include flow/views.mk

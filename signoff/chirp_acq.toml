@@ -11,6 +11,19 @@ synth = "$results/1_synth.v"
 odb = "$results/6_final.odb"
 gds = "$results/6_final.gds"
 
+# committed hand-off views against the ones that make handoff writes from the routed database
+[[rebuilt]]
+committed = "signoff/views/chirp_acq.lef"
+built = "$results/chirp_acq.lef"
+
+[[rebuilt]]
+committed = "signoff/views/chirp_acq_slow.lib"
+built = "$results/chirp_acq_slow.lib"
+
+[[rebuilt]]
+committed = "signoff/views/chirp_acq_fast.lib"
+built = "$results/chirp_acq_fast.lib"
+
 # budgets the locked limits leave to the implementation
 [[timing.port]]
 name = ["smp_*", "rpt_*"]

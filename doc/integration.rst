@@ -1,0 +1,401 @@
+Integration notes
+=================
+
+``chirp_acq`` is the preamble acquisition engine of the gateway chip, one
+hardened block in IHP SG13G2 with nine SRAM macros. Its die is 2,205.63 x
+1,470.42 um. Signals are routed on Metal2 to Metal5 and its supply pins are
+TopMetal1 straps. TopMetal2 is left to the chip. The function, the registers
+and the port protocols are given in the specification and the interface
+specification.
+
+Figures name their run. Run f3c is the flow of commit 3aedb35 in
+``build/f3c``, judged by ``signoff run`` with the out folder
+``build/signoff/f3c``. The timing views of f3c were written with the view step
+of ``flow/finish.tcl`` as it stands in this release and checked with
+``make check-views``. The design is not signed off (Open items).
+
+Ports
+-----
+
+Each port's budget is the delay outside the block, counted from the mean clock
+arrival at the block's registers of the port's clock, with a minimum of 0. A
+top whose own registers for these ports are clocked at that arrival sees the
+budgets as given. Every input is driven by ``sg13g2_buf_4`` and every output
+drives 10 fF in the block's constraints. Pin positions are in the pin table,
+and their order along each edge in ``flow/pin_order.cfg``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge, layer
+     - clock
+     - input delay
+     - output delay
+   * - ``smp_valid``, ``smp_i``, ``smp_q``, ``smp_chan``, ``smp_last``
+     - west, Metal3
+     - ``clk``
+     - 3.5 ns
+     -
+   * - ``smp_ready``
+     - west, Metal3
+     - ``clk``
+     -
+     - 4.35 ns
+   * - ``rpt_valid``, ``rpt_chan``, ``rpt_timing``, ``rpt_doppler``,
+       ``rpt_score``, ``rpt_symbol``
+     - east, Metal3
+     - ``clk``
+     -
+     - 4.35 ns
+   * - ``rpt_ready``
+     - east, Metal3
+     - ``clk``
+     - 3.5 ns
+     -
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``,
+       ``apb_pwdata``
+     - south, Metal2
+     - ``pclk``
+     - 9 ns
+     -
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - south, Metal2
+     - ``pclk``
+     -
+     - 9 ns
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - south, Metal2
+     - ``clk``
+     - 40% of the period
+     - 40% of the period
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - south, Metal2
+     - ``pclk``
+     - 40% of the period
+     - 40% of the period
+   * - ``rst_n``
+     - south, Metal2
+     - asynchronous
+     - at most 8.6956 ns to the block's flops
+     -
+   * - ``presetn``
+     - south, Metal2
+     - asynchronous
+     - at most 20 ns to the block's flops
+     -
+   * - ``scan_en``, ``test_mode``
+     - south, Metal2
+     - static in each mode
+     -
+     -
+
+``apb_paddr[1:0]`` and ``apb_pwdata[31:16]`` are not read. The mean register
+clock arrival in run f3c is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - slow
+     - typical
+     - fast
+   * - ``clk``
+     - 2.636 ns
+     - 1.646 ns
+     - 1.153 ns
+   * - ``pclk``
+     - 1.161 ns
+     - 0.725 ns
+     - 0.504 ns
+
+Clocks
+------
+
+``clk`` and ``pclk`` are asynchronous to each other and enter at the middle of
+the south pins. Every path between them inside the block is bounded by the
+block's own constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - function period
+     - shift period
+     - setup uncertainty
+     - hold uncertainty
+   * - ``clk``
+     - 8.6956 ns (115 MHz)
+     - 40 ns
+     - 0.26 ns
+     - 0.05 ns
+   * - ``pclk``
+     - 20 ns
+     - 40 ns
+     - 0.6 ns
+     - 0.05 ns
+
+Timing is signed off at the slow corner (1.08 V, 125 C) and the fast corner
+(1.32 V, -40 C). Cell delays carry a late derate of 1.1235 at the slow corner
+(5% OCV and the 7% aging derate of the long-life grade) and 1.05 at the other
+corners. Early cell delays and all net delays carry 0.95 and 1.05. The maximum
+transition is 0.8 ns on data nets and 0.4 ns on clock nets at every corner.
+The block's own clock tree gives it the following insertion delay from its
+clock pins, as written in the timing views of run f3c:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - slow, earliest to latest
+     - fast, earliest to latest
+   * - ``clk``
+     - 1.735 to 3.422 ns
+     - 0.814 to 1.560 ns
+   * - ``pclk``
+     - 0.952 to 1.256 ns
+     - 0.427 to 0.537 ns
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Each
+is asserted asynchronously and released through a two-stage synchronizer of
+its own clock, so the top may release it at any time. The minimum length is
+four cycles of the domain's clock, 35 ns for ``rst_n`` and 80 ns for
+``presetn``, with the clock running. Either reset may be applied alone, and
+the order of the two is free. ``smp_ready`` stays 0 after ``rst_n`` until the
+settings have crossed from the ``pclk`` domain, and ``apb_pready`` stays 0
+until two ``pclk`` cycles after ``presetn`` rises. The outcome of each reset
+alone is given in the interface specification (Resets).
+
+Scan
+----
+
+Every flop is a scan flop, and the clock gates take their test enable from
+``scan_en``. The flops are stitched into eight chains by location, and no
+chain crosses domains. The chain order of a build is written to
+``reports/scan_chains.txt`` of its folder.
+
+.. list-table:: Scan chains of run f3c
+   :header-rows: 1
+
+   * - chains
+     - ports
+     - shift clock
+     - flops each
+   * - 0 to 6
+     - ``scan_in[i]``, ``scan_out[i]``
+     - ``clk``
+     - 780
+   * - 7
+     - ``scan_in[7]``, ``scan_out[7]``
+     - ``pclk``
+     - 295
+
+To enter shift mode, stop both clocks, set ``test_mode`` to 1, which bypasses
+the reset synchronizers so that the tester drives the flops' resets directly,
+hold ``rst_n`` and ``presetn`` high, and set ``scan_en`` to 1. Both clocks
+then shift at 25 MHz (40 ns). ``scan_en`` and ``test_mode`` must change only
+while the clocks are stopped. In function mode both are 0.
+
+Supply and power grid
+---------------------
+
+The block has one supply pair. ``VDD`` and ``VSS`` are 29 TopMetal1 straps
+each, 2.2 um wide at a pitch of 75.6 um, running the height of the core. The
+chip joins them from its TopMetal2 grid. Inside the block the straps feed the
+Metal1 rails of every row through stacked vias, and Metal5 straps over each
+SRAM join its supply pins. The block draws nothing on TopMetal2.
+
+The static drop of run f3c at the power of the workload run is 1.52 mV
+(0.126%) on ``VSS`` and 1.40 mV (0.117%) on ``VDD``, with ideal supplies at
+the TopMetal1 straps. The drops of the block and the chip add, so the chip's
+own drop to the straps must stay within the rest of the 2% limit of each rail.
+
+.. list-table:: Power of run f3c, workload run, function mode, typical corner
+   :header-rows: 1
+
+   * - part
+     - power
+   * - clock network
+     - 15.2 mW
+   * - flops
+     - 7.7 mW
+   * - macros
+     - 5.9 mW
+   * - combinational logic
+     - 3.4 mW
+   * - leakage
+     - 0.02 mW
+   * - total
+     - 32.2 mW
+
+The activity comes from a simulation without cell delays, so glitch power is
+not included.
+
+Monitor keep-out
+----------------
+
+The keep-out for the chip's ring-oscillator process and aging monitor is the
+box from (514.56, 514.08) to (955.68, 956.34) um, 441.12 x 442.26 um. It holds
+no cell of the block and no block metal on Metal1 to Metal3, which are left to
+the monitor. The block's Metal4, Metal5 and TopMetal1 cross it.
+
+The monitor reaches its supply and the chip's TopMetal2 through a monitor
+access window of 60 x 20 um at the keep-out's centre. The window is kept free
+of the block's Metal4 and Metal5. Its west part holds one ``VDD`` and ``VSS``
+pair of the TopMetal1 straps, which are the monitor's supply taps. Its east
+part is also free of TopMetal1, for the monitor's signal via stacks from
+TopMetal2. The floorplan stage prints the exact box as ``monitor access
+window X0 Y0 X1 Y1`` (um) in its log. Run f3c predates the window, so its
+Metal4 and Metal5 are not kept out of it.
+
+Timing views
+------------
+
+``signoff/views/chirp_acq_slow.lib`` and ``signoff/views/chirp_acq_fast.lib``
+describe the cell ``chirp_acq`` in function mode, with the abstract
+``signoff/views/chirp_acq.lef``. ``make views`` writes them from the routed
+database, one corner in each OpenROAD session, from the block's SDC without
+its driving cells.
+
+OpenROAD's ``write_timing_model`` leaves out the timing derates. The view step
+therefore times every arc of a stream, APB and scan port again on the flat
+layout with the corner's derates and parasitics, and replaces the tool's
+values. The tool's own views of run f3c were optimistic by up to 0.72 ns at
+the slow corner and 0.12 ns at the fast corner. The view step also writes the
+transition limits on every signal pin, 0.4 ns on ``clk`` and ``pclk`` and
+0.8 ns on the rest.
+
+To use the views:
+
+- Read the slow view for the slow corner and the fast view for the fast
+  corner.
+- Propagate the top's clocks to the block's clock pins. The arcs count from
+  those pins and include the block's insertion delay. With an ideal clock
+  OpenSTA takes that delay out of the arcs again.
+- Set the cell derates of the block's instance to 1.0, early and late. The
+  views hold the block's derates already, and the top's would be applied a
+  second time to its clock-to-output arcs (rpt_valid lost 0.49 ns of slack in
+  OpenSTA at 1.1235).
+- Judge hold on output ports with the fast view.
+
+The views leave out:
+
+- The early clock-to-output delays at the slow corner and the late ones at the
+  fast corner. Each view has one table per output, late in the slow view and
+  early in the fast view. Through the slow view, hold on an output reads up to
+  0.658 ns better than flat (rpt_valid), and through the fast view setup up to
+  0.198 ns better, in run f3c.
+- Derates on the arcs of ``rst_n`` and ``presetn``, which keep the tool's
+  values. Both are asynchronous and bounded by their own maximum delay.
+- The input transition. The setup and hold constraints are scalars, taken
+  with an ideal input edge, and the pin limit of 0.8 ns bounds the edge.
+- Scan shift mode, paths inside the block and between its clocks, power, and
+  the unread inputs, which have no arcs. ``VDD`` and ``VSS`` appear as input
+  pins without arcs.
+
+``make check-views`` times every stream and APB port flat on the routed layout
+with the corner's parasitics, and again through the view in OpenSTA with
+clocks at 0 at the ports and no uncertainty. It fails when a slack differs by
+more than 10 ps on an input, or on the output side that the view holds, when a
+pin lacks its transition limit, or when the view's library or conditions are
+not those of its corner. ``make check-views-bad`` shows it failing on an
+edited slow view without the aging derate and on one with the data limit on
+its clock pins. On run f3c the largest differences were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - slow, setup
+     - slow, hold
+     - fast, setup
+     - fast, hold
+   * - ``clk`` inputs
+     - 0.0 ps
+     - 0.0 ps
+     - 0.0 ps
+     - 0.0 ps
+   * - ``clk`` outputs
+     - -7.3 ps
+     - not held
+     - not held
+     - +1.7 ps
+   * - ``pclk`` inputs
+     - 0.0 ps
+     - -0.1 ps
+     - 0.0 ps
+     - +0.1 ps
+   * - ``pclk`` outputs
+     - -8.3 ps
+     - not held
+     - not held
+     - +2.6 ps
+
+The output differences come from the linear interpolation of the view's load
+table at 10 fF.
+
+Open items
+----------
+
+The block is not signed off. Run f3c gave SIGNOFF FAIL on data slew, clock
+fanout and port register skew, and the project's own clock checks fail. Each
+miss stands in ``signoff/pending`` with its cause.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - limit
+     - run
+   * - data slew at the slow corner
+     - 5 pins over, worst 1.025 ns
+     - 0.8 ns
+     - f3c, sign-off
+   * - clock driver fanout
+     - 10 pins over, worst 18
+     - 8
+     - f3c, sign-off
+   * - port registers against the mean clock arrival
+     - 0.645 ns, 16 of 136 registers
+     - 0.5 ns
+     - f3c, sign-off
+   * - clk skew
+     - 1.347 ns slow, 0.858 ns typical, 0.635 ns fast
+     - 0.6 ns
+     - f3c, ``make clock-skew``
+   * - clock tree slew
+     - 0.465 ns at the slow corner on 5 pins
+     - 0.4 ns
+     - f3c, ``make clock-slew``
+   * - clock-trunk report
+     - 813 findings
+     - empty
+     - f3c, ``make clock-trunk``
+   * - cells against the plan
+     - 39,977 logic cells
+     - about 31,000 planned
+     - f2 and f3c, synthesis
+   * - setup at detailed placement, ideal clocks
+     - -1.03 ns
+     - repaired later
+     - f2 and f3c
+   * - bench cases at the exact guard distance and with equal pair scores
+     - missing
+     - none
+     - bench
+   * - mutant survivor 98
+     - 1 survivor
+     - none
+     - bench
+   * - ECO stage
+     - 140 clock nets left open
+     - none
+     - f2, ``make eco``
+   * - sign-off record
+     - none recorded
+     - a passing run
+     - none
