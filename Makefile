@@ -41,7 +41,7 @@ $(eval $(call stamp_rule,detail_place,flow/detail_place.tcl))
 COMMON = $(STAMPS)/common.sum $(KIT)/kit.done
 
 .PHONY: all kit synth floorplan place timing check-floorplan test-check-floorplan early ci picture clean-flow \
-	function model-test cases cases-check signoff
+	function bench-k8 bench-bad model-test cases cases-check signoff
 
 all: place
 
@@ -98,9 +98,24 @@ test-check-floorplan: $(RESULTS)/3_3_detail_place.odb
 early: $(RESULTS)/3_3_detail_place.odb
 	signoff run signoff/chirp_acq.toml --early $(RESULTS)/3_3_detail_place.odb
 
-# testbench, coverage and mutants on the RTL
+# testbench, coverage and mutants on the RTL, then the bench at K = 8, where the requirement states the
+# report latency
+BENCH_K8 = build/bench/k8
+
 function:
 	signoff run signoff/chirp_acq.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
+	$(MAKE) --no-print-directory bench-k8
+
+bench-k8:
+	rm -rf $(BENCH_K8)
+	mkdir -p $(BENCH_K8)
+	python3 model/make_cases.py --candidates 8 --out $(BENCH_K8)/cases > $(BENCH_K8)/cases.log
+	tb/run_bench.sh $(BENCH_K8) . 8 "+test=workload +case_dir=$(BENCH_K8)/cases" \
+		"+test=collide +then=crowd +case_dir=$(BENCH_K8)/cases" "+test=backpressure +seed=3 +case_dir=$(BENCH_K8)/cases"
+
+# the bench on copies of the RTL with planted faults in the guard, the tie order and the extraction latency
+bench-bad:
+	tests/cases/check_bench_bad.sh build/bench/bad
 
 # reference model self-test
 model-test:

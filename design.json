@@ -33,11 +33,11 @@
     "seconds": 18,
     "plusargs": [
       "+test=apb",
-      "+test=threshold",
+      "+test=threshold +then=stages",
       "+test=reset_random +seed=5",
       "+test=detect_sf8",
       "+test=wrap +then=rounding",
-      "+test=detect_sf9",
+      "+test=detect_sf9 +then=ties",
       "+test=reset_clk",
       "+test=detect_sf7 +then=threshold",
       "+test=reset_apb",

@@ -267,6 +267,12 @@ cycle.
 nearest the planned 31,000 cells. The counts are recorded with the runs
 (Trial synthesis and the choice of K).
 
+The planned size of the block is that of the frozen netlist at ``K = 4``,
+39,977 logic cells (49,748 with the synthesis buffers, runs f2 and f3c). No
+allowed ``K`` comes nearer the requirement's 31,000. The locked limits plan
+62,000 cells, from which the sign-off size check allows 93,000, and the
+netlist passes it (run f3c).
+
 Clocks, modes and resets
 ------------------------
 

@@ -15,9 +15,8 @@ each entry of the bench's ``plusargs`` in ``design.json``. A run passes when
 its last line is ``BENCH PASS``. An error prints a line that starts with
 ``BENCH FAIL``, and a run stops after 25 of them. The sign-off command runs
 the same bench on the synthesized and the final netlists, from random and
-all-ones start states. The twelve runs take 12 s to 18 s of simulation
-together on the RTL, depending on the load of the machine, within the budget
-of 40 s.
+all-ones start states. The twelve runs take about 19 s of simulation
+together on the RTL, within the budget of 40 s.
 
 Clocks and resets
 -----------------
@@ -131,9 +130,10 @@ The runs are listed in the order of ``design.json``, shortest first.
        ``presetn`` alone three times while the clk domain runs, after which
        the registers and the statistics copies read their reset values, the
        engine is disabled and its counters are kept.
-   * - ``+test=threshold``
+   * - ``+test=threshold +then=stages``
      - Case ``threshold``: a weak device whose peaks pass only against the
-       floor of the same spectrum, with sums restarting every 8 blocks.
+       floor of the same spectrum, with sums restarting every 8 blocks. Case
+       ``stages`` then follows at SF7 without a reset (below).
    * - ``+test=reset_random +seed=5``
      - Case ``reset``, cut twice by a reset at a point drawn from the seed
        (``rst_n`` alone or both resets, at any time within a cycle, for 4 to
@@ -148,9 +148,10 @@ The runs are listed in the order of ``design.json``, shortest first.
        largest window and a pair at the modulo wrap, with gaps in the sample
        stream. Case ``rounding`` then follows at SF7 without a reset
        (below).
-   * - ``+test=detect_sf9``
+   * - ``+test=detect_sf9 +then=ties``
      - Case ``detect_sf9``, whose ``SPREAD`` and ``SYMBOLS`` writes are out
-       of range and must be limited.
+       of range and must be limited. Case ``ties`` then follows at SF7
+       without a reset (below).
    * - ``+test=reset_clk``
      - ``rst_n`` alone in mid-traffic (below), then ``rst_n`` at 48 points
        of a settings transfer, 6.1 ns apart from the edge that ends the last
@@ -177,22 +178,26 @@ The runs are listed in the order of ``design.json``, shortest first.
        apart in timing, so one spectrum gives more than K reports. Case
        ``crowd`` then follows at SF8 without a reset (below).
    * - ``+test=backpressure +seed=3``
-     - Cases ``collide``, ``crowd``, ``detect_sf8``, ``detect_sf7`` and
-       ``workload`` in turn, each from a fresh reset, which together detect in
-       all eight channels. Samples are offered without the case's gaps, with
+     - Cases ``collide``, ``crowd``, ``paused``, ``detect_sf8``, ``detect_sf7``
+       and ``workload`` in turn, each from a fresh reset, which together detect
+       in all eight channels. Samples are offered without the case's gaps, with
        random stalls and withdrawn offers. ``rpt_ready`` is held at 0 from the
        start until ``smp_ready`` has stayed low for 12,000 cycles, longer than
        two blocks can take, so the engine waits on a full report queue. The
        spectrum that waits must then show the wait, with
        ``STAT_SPECTRUM[11:0]`` saturated at 4,095. The bench then takes exactly
        K reports, the room that the waiting down-chirp spectrum needs, and
-       holds ``rpt_ready`` at 0 for 6,000 cycles, three times over. A spectrum
-       with more than K detections (many of those in ``crowd``) thus pauses its
-       extraction on a full queue while the next block is taken. After that, or
-       at the end of the stream, ``rpt_ready`` is held low for stretches of
-       4,000 to 30,000 cycles, with short random stretches between them. Each
-       report must arrive once and in order, ``smp_ready`` must be seen low,
-       and reports must have been held back for at least 1,000 cycles.
+       holds ``rpt_ready`` at 0 for 6,000 cycles, twice. A spectrum with more
+       than K detections (many of those in ``crowd``) thus pauses its
+       extraction on a full queue while the next block is taken. The third time
+       the bench takes up to 32 reports back to back, so the paused extraction
+       ends while the next down-chirp spectrum waits for it (case ``paused``,
+       below), and then holds ``rpt_ready`` at 0 for 6,000 cycles again. After
+       that, or at the end of the stream, ``rpt_ready`` is held low for
+       stretches of 4,000 to 30,000 cycles, with short random stretches between
+       them. Each report must arrive once and in order, ``smp_ready`` must be
+       seen low, and reports must have been held back for at least 1,000
+       cycles.
    * - ``+test=workload``
      - Case ``workload``: eight channels at SF9 at the real block rate (one
        sample every 28.75 cycles on average), with ``rpt_ready`` at 1. The
@@ -250,6 +255,54 @@ below N/2 is the top output of the last stage and one at N/2 or above its
 bottom output. The case generator checks, for each of the four sums, that
 a transform which rounds that sum up from one unit below the half point
 changes the reports.
+
+Guard boundary and equal scores
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Case ``ties`` runs at SF7 without noise, with sums of two blocks and a guard
+of 2 bins (4 half bins). In channel 0 two devices are each as strong in the
+up as in the down direction, so their two cross pairs, (j = 0, i = 1) and
+(j = 1, i = 0), have exactly equal scores. They lie apart in timing, so both
+are reported, and the one with the lower j must come first. In channel 1 two
+weak devices lie exactly 4 half bins below and above the timing of a strong
+one, and the guard must remove both. In channel 2 a weak device lies 5 half
+bins from a strong one and must stay. The case generator checks that each of
+these extraction faults changes the reports: a detection exactly ``2G`` half
+bins below or above the reported one kept, a detection ``2G + 1`` half bins
+away removed, and equal scores taken with the higher j first.
+
+Rounding in the earlier stages
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Case ``stages`` runs at SF7 without noise in channels 4 to 7, with a power
+shift of 22 so that no sum saturates. Each device is placed so that a
+butterfly sum one unit below the rounding half point, on the way to one of
+its peak bins, lies in stage 2, 3, 4 or 5 in turn. With case ``rounding``
+for the last stage, stages 2 to 6 are covered. The case generator checks for
+each of stages 2 to 5 that a transform which rounds such sums up in that
+stage alone changes the reports.
+
+Stages 0 and 1 multiply by 0 or 32,767 only. At a stage shift of 0 no sum
+there comes within 4,799 units of a half point, so a rounding fault in those
+stages shows only at a stage shift of 1 or 2, which needs inputs near full
+scale. No case reaches that.
+
+Extraction paused until the next block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Case ``paused`` is written for the ``backpressure`` run at K = 4. It runs
+at SF7 in channel 2 with four devices whose pairs lie apart in timing. The
+14 reports of block 1 leave three queue entries free, so the down-chirp
+spectrum of block 2 waits until the bench takes K reports. Its 12 detections
+then fill the queue, and its extraction pauses, with one detection left
+after the second release. Meanwhile block 3 has been transformed and waits
+for the pairing logic before its candidate lists are loaded, until the third
+release lets the extraction end. The readout of block 3
+then starts one cycle after its list load. The weakest down peak moves to bin
+1 from block 2 on, so the first candidate of block 3 is tested against the
+last entry of its previous down list, which is the last to be loaded. The
+case generator checks the report counts of blocks 1 to 3, and that a stale
+last entry changes the reports of block 3.
 
 Reset in mid-traffic
 ~~~~~~~~~~~~~~~~~~~~
@@ -347,6 +400,70 @@ The load window opens about one block period before the first block
 completes and closes within about 1,000 cycles of the last spectrum, so the
 load reads slightly below the engine's steady load.
 
+Report latency at K = 8
+-----------------------
+
+The requirement states the report latency at K = 8, and the RTL is frozen at
+K = 4. ``make function`` therefore runs the bench again after the sign-off
+runs (``make bench-k8``). ``tb/run_bench.sh`` builds it with Verilator on
+the RTL, with ``CANDIDATES`` set to 8 in a copy of ``rtl/chirp_acq.v``, and
+the model generates the cases at K = 8, all under ``build/bench/k8``. The
+runs are ``workload``, ``collide`` followed by ``crowd``, and
+``backpressure``. The bench reads K from ``ID``, and every case checks
+``STAT_SPECTRUM[23:16]`` against 19 cycles as at K = 4.
+
+The latency grows with the number of detections in a spectrum, because the
+first K reports must all leave within it. The figures below come from
+``make bench-k8`` on this revision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - longest report latency
+   * - ``workload``
+     - 12 cycles
+   * - ``collide``, ``crowd``
+     - 18 cycles
+   * - ``crowd`` and ``paused`` under back-pressure
+     - 18 cycles
+   * - ``detect_sf8``, ``detect_sf7`` under back-pressure
+     - 13 and 11 cycles
+
+Planted faults
+--------------
+
+``make bench-bad`` (``tests/cases/check_bench_bad.sh``) applies one patch at
+a time to a copy of the RTL, builds the bench on it and runs the case that
+must catch it. Each run must fail with the message below. Each fault needs
+its own build of a few minutes, so the target is not part of CI.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 24 46
+
+   * - fault
+     - run
+     - first failure
+   * - guard interval open at its lower end
+     - ``detect_sf9`` then ``ties``, K = 4
+     - ``report 5 is chan 1 timing 36 doppler 4 score 10174``, where
+       channel 2 was expected
+   * - guard interval open at its upper end
+     - ``detect_sf9`` then ``ties``, K = 4
+     - ``report 5 is chan 1 timing 44 doppler 4 score 10286``
+   * - guard interval one half bin wider
+     - ``detect_sf9`` then ``ties``, K = 4
+     - ``report 6 is chan 0 timing 20 ...``, where the detection of
+       channel 2 at timing 65 was expected
+   * - equal scores with the higher row first
+     - ``detect_sf9`` then ``ties``, K = 4
+     - ``report 1 is chan 0 timing 5 doppler 23 score 32372``, expected
+       timing 247
+   * - extraction two cycles longer
+     - ``collide`` then ``crowd``, K = 8
+     - ``collide: longest report latency is 20 cycles, the limit is 19``
+
 Review findings and special cases
 ---------------------------------
 
@@ -427,8 +544,9 @@ survivors:
 - An error in the rounding of a butterfly shows only when a sum lies within
   a few units of a rounding half point on the way to a reported peak bin.
   Case ``rounding`` places one sum of each kind one unit below the half
-  point in a final butterfly, and random stimulus almost never reaches the
-  other stages in that way, so an error there can pass.
+  point in a final butterfly, and case ``stages`` places such sums in
+  stages 2 to 5. An error that shows only in stages 0 and 1, at a stage
+  shift of 1 or 2, can pass.
 - The statistics snapshot may be captured at any clk edge between the
   request and its completion, so a holding register that is captured again
   while the handshake is in progress gives statistics that are just as
@@ -442,7 +560,9 @@ survivors:
 - Some clock gates only save power, because their registers would reload
   values that do not change while they are used (the gates of the guard
   conflict table after its sweep, for example). A gate of that kind that
-  stays open is not seen.
+  stays open is not seen. An assertion that such a gate is closed while its
+  unit is idle would have to look inside the design, which the bench must
+  not do, and the frozen RTL holds none.
 - A report's first-in-spectrum flag is cleared at the last bin of a
   down-chirp readout only while a pick is in flight. A readout starts only
   when the pairing logic is idle, so no pick is in flight at its last bin,
@@ -453,7 +573,10 @@ survivors:
   cycle bounds and is not seen.
 - A candidate-list load that is reported done as soon as it starts is
   not seen when the load is issued during the transform, some 500 cycles
-  before the readout. It may be seen when the load is held back by an
-  extraction that paused on a full report queue, so that the readout starts
-  with the load. No case reaches that state yet (survivor 98 of the sign-off
-  run on f2, listed in the sign-off's pending items).
+  before the readout. Case ``paused`` holds the load back with a paused
+  extraction, so that the readout starts with it. At K = 4 the extraction
+  ends with the pick and the record stages in flight and only three queue
+  entries free, so the readout starts one cycle after the load. Bin 1 then
+  reaches the pair evaluators 13 cycles after the load starts, one cycle
+  after the last entry of the previous down list, and the fault is still
+  not seen.

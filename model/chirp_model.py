@@ -382,9 +382,12 @@ class ChirpModel:
         self.down_list[channel] = down_list
 
         reports = []
-        for score, _, _, doppler, timing in extract(found, settings.guard, n):
+        for score, _, _, doppler, timing in self.extract(found, settings.guard, n):
             reports.append(Report(channel, timing, doppler, score, symbol))
         return reports
+
+    def extract(self, found, guard, n):
+        return extract(found, guard, n)
 
     def spectrum(self, channel, down, i, q, sf, first):
         re, im = dechirp(i, q, sf, down)

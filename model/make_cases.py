@@ -224,8 +224,9 @@ class PreviousFloorModel(model.ChirpModel):
 BUTTERFLY_SUMS = ("top real", "top imaginary", "bottom real", "bottom imaginary")
 
 
-def transform_rounding_early(load_re, load_im, sf, part):
-    """The transform with one of the four butterfly sums rounded up from one unit below the half point."""
+def transform_rounding_early(load_re, load_im, sf, part=None, only_stage=None):
+    """The transform with one of the four butterfly sums (or all four), in every stage or in one, rounded up
+    from one unit below the half point."""
     n = 1 << sf
     order = np.array([model.bit_reverse(index, sf) for index in range(n)])
     re = np.zeros(n, dtype=np.int64)
@@ -248,23 +249,71 @@ def transform_rounding_early(load_re, load_im, sf, part):
         pr = re[bottom] * wr - im[bottom] * wi
         pi = im[bottom] * wr + re[bottom] * wi
         sums = ((re[top] << 15) + pr, (im[top] << 15) + pi, (re[top] << 15) - pr, (im[top] << 15) - pi)
-        rounded = [(value + (1 << (14 + shift)) + int(index == part)) >> (15 + shift) for index, value in enumerate(sums)]
+        early = only_stage is None or stage == only_stage
+        rounded = [(value + (1 << (14 + shift)) + int(early and part in (None, index))) >> (15 + shift)
+                   for index, value in enumerate(sums)]
         re[top], im[top], re[bottom], im[bottom] = rounded
     return re, im, exponent
 
 
 class EarlyRoundingModel(model.ChirpModel):
-    def __init__(self, settings, candidates, part):
+    def __init__(self, settings, candidates, part=None, stage=None):
         self.part = part
+        self.stage = stage
         super().__init__(settings, candidates)
 
     def spectrum(self, channel, down, i, q, sf, first):
         re, im = model.dechirp(i, q, sf, down)
-        re, im, exponent = transform_rounding_early(re, im, sf, self.part)
+        re, im, exponent = transform_rounding_early(re, im, sf, self.part, self.stage)
         q_values = model.power(re, im, exponent, self.settings.power_shift)
         sums = model.combine(self.sums.get((channel, down)), q_values, first)
         self.sums[(channel, down)] = sums
         return self.peak_search(channel, down, sums, sf)
+
+
+class ExtractionFaultModel(model.ChirpModel):
+    """Extraction with one guard boundary moved by a half bin, or with equal scores taken in reverse order."""
+
+    def __init__(self, settings, candidates, fault):
+        self.fault = fault
+        super().__init__(settings, candidates)
+
+    def removes(self, chosen, timing, guard, period):
+        if self.fault == "wide":
+            return model.circular_distance(chosen, timing, period) <= 2 * guard + 1
+        if self.fault == "low" and (chosen - timing) % period == 2 * guard:
+            return False
+        if self.fault == "high" and (timing - chosen) % period == 2 * guard:
+            return False
+        return model.circular_distance(chosen, timing, period) <= 2 * guard
+
+    def extract(self, found, guard, n):
+        remaining = list(found)
+        if self.fault == "ties":
+            remaining.sort(key=lambda item: (-item[0], -item[1], -item[2]))
+        reported = []
+        while remaining:
+            chosen = remaining[0]
+            reported.append(chosen)
+            remaining = [item for item in remaining if not self.removes(chosen[4], item[4], guard, 2 * n)]
+        return reported
+
+
+class StaleListModel(model.ChirpModel):
+    """Pairs one block against a previous down list whose last entry is still that of the list before it."""
+
+    def __init__(self, settings, candidates, channel, block):
+        self.stale = (channel, block)
+        self.older = []
+        super().__init__(settings, candidates)
+
+    def process_block(self, channel, i, q, sf):
+        if channel == self.stale[0]:
+            current = list(self.down_list[channel])
+            if self.blocks[channel] == self.stale[1] and current and self.older:
+                self.down_list[channel] = current[:-1] + self.older[-1:]
+            self.older = current
+        return super().process_block(channel, i, q, sf)
 
 
 def run_model(case, samples, candidates, model_class=TracedModel, **options):
@@ -341,7 +390,7 @@ def three_transmitters(channel):
     return check
 
 
-def all_pairs(channels, blocks):
+def all_pairs(channels, blocks, near_wrap=True):
     def check(case, engine, reports, candidates):
         failures = []
         period = 2 << case.sf
@@ -351,7 +400,7 @@ def all_pairs(channels, blocks):
                 found = [r for r in reports if r.channel == channel and r.symbol == block]
                 if len(found) != 16:
                     failures.append("channel %d block %d: %d reports, expected all 16 pairs" % (channel, block, len(found)))
-                if not any(min(r.timing, period - r.timing) <= guard for r in found):
+                if near_wrap and not any(min(r.timing, period - r.timing) <= guard for r in found):
                     failures.append("channel %d block %d: no report within the guard of the timing wrap" % (channel, block))
         return failures
     return check
@@ -404,6 +453,64 @@ def rounding_half_points():
             _, other = run_model(case, samples, candidates, EarlyRoundingModel, part=part)
             if other == reports:
                 failures.append("rounding: the %s sum rounded up from one unit below the half point changes no report" % name)
+        return failures
+    return check
+
+
+EXTRACTION_FAULTS = (
+    ("low", "a detection exactly 2G half bins below the reported one kept"),
+    ("high", "a detection exactly 2G half bins above the reported one kept"),
+    ("wide", "a detection 2G + 1 half bins from the reported one removed"),
+    ("ties", "equal scores taken with the higher row first"),
+)
+
+
+def extraction_faults():
+    def check(case, engine, reports, candidates):
+        failures = []
+        samples, _ = make_samples(case, case.main, np.random.default_rng(case.seed))
+        for fault, name in EXTRACTION_FAULTS:
+            _, other = run_model(case, samples, candidates, ExtractionFaultModel, fault=fault)
+            if other == reports:
+                failures.append("extraction with %s changes no report" % name)
+        return failures
+    return check
+
+
+def report_counts(channel, counts):
+    def check(case, engine, reports, candidates):
+        failures = []
+        for block, count in counts.items():
+            found = sum(1 for r in reports if r.channel == channel and r.symbol == block)
+            if found != count:
+                failures.append("channel %d block %d: %d reports, expected %d" % (channel, block, found, count))
+        return failures
+    return check
+
+
+def stale_last_entry(channel, block, low_bins):
+    def check(case, engine, reports, candidates):
+        failures = []
+        previous = engine.lists[(channel, block)][2]
+        if not previous or previous[-1][0] not in low_bins:
+            failures.append("paused: the last previous down entry of block %d is %s, not in bins %s" % (
+                block, previous[-1:] if previous else "missing", list(low_bins)))
+        samples, _ = make_samples(case, case.main, np.random.default_rng(case.seed))
+        _, other = run_model(case, samples, candidates, StaleListModel, channel=channel, block=block)
+        if other == reports:
+            failures.append("paused: a stale last entry of the previous down list changes no report of block %d" % block)
+        return failures
+    return check
+
+
+def rounding_stages(stages):
+    def check(case, engine, reports, candidates):
+        failures = []
+        samples, _ = make_samples(case, case.main, np.random.default_rng(case.seed))
+        for stage in stages:
+            _, other = run_model(case, samples, candidates, EarlyRoundingModel, stage=stage)
+            if other == reports:
+                failures.append("stages: sums rounded up from one unit below the half point in stage %d change no report" % stage)
         return failures
     return check
 
@@ -562,6 +669,47 @@ def build_cases():
             Device(3, -6, 22, 262, phase=2.63),
         ]),
         checks=[rounding_half_points()]))
+
+    # noiseless devices: two cross pairs of equal score in channel 0, pairs exactly at the guard distance
+    # below and above the reported one in channel 1, and a pair a half bin beyond it in channel 2
+    cases.append(Case(
+        "ties", 7, writes(7, 2, 31, 2, 64, 21, mask=0x07), noise=0, seed=30,
+        main=Part(rounds(range(3), 3), [
+            Device(0, 4, 10, 300, phase=0.0),
+            Device(0, -3, -12, 200, phase=0.0),
+            Device(1, 2, 20, 300, phase=0.0),
+            Device(1, 2, 18, 150, phase=0.0, reported=False),
+            Device(1, 2, 22, 150, phase=0.0, reported=False),
+            Device(2, 0, 30, 300, phase=0.0),
+            Device(2, 0.5, 32.5, 150, phase=0.0),
+        ]),
+        checks=[extraction_faults()]))
+
+    # four devices whose pairs lie apart in timing, with the weakest down peak moved to bin 1 from block 2 on.
+    # Under back-pressure the 14 reports of block 1 leave 3 free queue entries, so the extraction of block 2
+    # pauses on a full queue, and the list load of block 3 waits until it ends.
+    cases.append(Case(
+        "paused", 7, writes(7, 2, 31, 0, 64, 21, mask=0x04), noise=32, seed=31,
+        main=Part(rounds([2], 6), [
+            Device(2, 3, 10, 320, down_amplitude=250),
+            Device(2, -5, 25, 230, down_amplitude=210),
+            Device(2, 6, -20, 160, down_amplitude=170),
+            Device(2, 1, 35, 110, down_amplitude=130, blocks=range(0, 2)),
+            Device(2, -4, -5, 110, down_amplitude=130, blocks=range(2, 6)),
+        ]),
+        checks=[report_counts(2, {1: 14, 2: 12, 3: 16}), stale_last_entry(2, 3, (1,))]))
+
+    # noiseless devices with a sum one unit below a rounding half point in stages 2 to 5 on the way to a peak
+    # bin; stages 0 and 1 multiply by 0 or 32767 only, so at a stage shift of 0 no sum comes near a half point
+    cases.append(Case(
+        "stages", 7, writes(7, 2, 31, 2, 64, 22, mask=0xF0), noise=0, seed=21,
+        main=Part(rounds(range(4, 8), 2), [
+            Device(4, 2, -30, 525, phase=5.694),
+            Device(5, 2, -30, 311, phase=3.731),
+            Device(6, 2, -30, 332, phase=0.0),
+            Device(7, 2, -30, 332, phase=0.117),
+        ]),
+        checks=[rounding_stages(range(2, 6))]))
 
     cases.append(Case(
         "threshold", 8, writes(8, 8, 31, 2, 96, 22), noise=160, seed=23,

@@ -14,7 +14,8 @@ f1,commit 7b11cce (extraction loop closed in one cycle),39804,clock tree and rep
 f1,commit 7b11cce,39804,global route and repair,-0.374,-1.852,0.051,0,not routed,1936340,r07_first_full_pass.rst
 f1,commit 7b11cce,39804,detailed route stopped at 20% of the first iteration,,,,0,not finished,1936340,r08_detailed_route_time.rst
 f1,commit 7b11cce,39804,detailed route in one pass and GDS (sign-off on it called for the f2 changes),-0.869,,-0.032,0,0,1936721,r10_routed_pass.rst
-f2,commit 59adbb6 (combine bank select at capture),39979,clock tree and repair,-0.001,-0.001,0.046,,not routed,1928322,r10_routed_pass.rst
+f2,commit 59adbb6 (combine bank select at capture),39979,detailed placement with ideal clocks before repair (f3c shares this placement),-1.03,,,,not routed,,r10_routed_pass.rst
+f2,commit 59adbb6,39979,clock tree and repair,-0.001,-0.001,0.046,,not routed,1928322,r10_routed_pass.rst
 f2,commit 59adbb6,39979,global route and repair,-0.989,-2.950,0.050,0,not routed,1938894,r10_routed_pass.rst
 f2,commit 59adbb6,39979,GDS and whole sign-off (extracted),-0.205,-0.407,-0.031,0,0,1939330,r10_routed_pass.rst
 f2 eco,ECO stage on f2,39979,GDS and sign-off (140 clock nets open),-0.434,-1.505,-0.042,,0,,r10_routed_pass.rst

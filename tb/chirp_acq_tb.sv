@@ -26,6 +26,7 @@ module chirp_acq_tb;
   localparam int STALL_CYCLES = 12_000;
   localparam int TRICKLE_ROUNDS = 3;
   localparam int TRICKLE_HOLD = 6_000;
+  localparam int RELEASE_REPORTS = 32;
   localparam int MAX_SETTINGS = 1024;
   localparam int MAX_SAMPLES = 1 << 18;
   localparam int MAX_INTERRUPT = 1 << 16;
@@ -440,8 +441,10 @@ module chirp_acq_tb;
           rpt_ready = 1'b0;
           trickle_hold--;
         end else if (trickle_round < TRICKLE_ROUNDS - 1) begin
+          // the last round takes reports back to back, so that a paused extraction ends while the next
+          // down-chirp spectrum waits for it, and that readout starts right behind its list load
           trickle_round++;
-          trickle_left = candidates;
+          trickle_left = trickle_round == TRICKLE_ROUNDS - 1 ? RELEASE_REPORTS : candidates;
           trickle_hold = TRICKLE_HOLD;
           rpt_ready = 1'b1;
         end else begin
@@ -1540,7 +1543,7 @@ module chirp_acq_tb;
     string list;
     int held_samples;
     int held_reports;
-    list = "collide,crowd,detect_sf8,detect_sf7,workload";
+    list = "collide,crowd,paused,detect_sf8,detect_sf7,workload";
     void'($value$plusargs("cases=%s", list));
     names.push_back("");
     for (int index = 0; index < list.len(); index++)
