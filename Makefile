@@ -131,7 +131,8 @@ cases-check:
 cases:
 	python3 model/make_cases.py --candidates $(CANDIDATES) --out tests/cases
 
-ci: function model-test place check-floorplan test-check-floorplan early xcheck xcheck-bad scan-shift scan-shift-bad
+ci: function model-test place check-floorplan test-check-floorplan early xcheck xcheck-bad scan-shift scan-shift-bad \
+	check-kit check-kit-bad
 	@echo "ci: $(words $^) passed, 0 failed"
 
 # layout picture of the routed block for the documents, reduced to 32 colors to keep the file small
@@ -148,14 +149,15 @@ include flow/backend.mk
 include flow/checks.mk
 
 # whole flow to GDS, hand-off views, the sign-off command and the project's own checks
-# Every check runs, and the target fails if any one did. The ECO stage is left out, since its routing
-# breaks clock nets (runs/r10_routed_pass.rst).
+# Every check runs, and the target fails if any one did. The ECO stage is left out, since its router
+# passes do not converge (runs/r11_eco_stage.rst).
 SIGNOFF_OUT = build/signoff/chirp_acq
 
 signoff: handoff
 	status=0; \
 	$(MAKE) --no-print-directory check-floorplan xcheck xcheck-bad || status=1; \
 	$(MAKE) --no-print-directory check-clocks test-clock-checks || status=1; \
+	$(MAKE) --no-print-directory check-lef check-lef-bad check-views check-views-bad check-kit check-kit-bad || status=1; \
 	$(MAKE) --no-print-directory scan-shift scan-shift-bad SCAN_DB=$(RESULTS)/6_final.odb || status=1; \
 	signoff run signoff/chirp_acq.toml -D results=$(RESULTS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory keepout-power keepout-power-bad KEEPOUT_POWER=$(SIGNOFF_OUT)/power/instances.tsv || status=1; \

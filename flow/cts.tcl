@@ -357,19 +357,6 @@ proc size_clock_drivers {} {
 }
 size_clock_drivers
 
-# late branches
-set refed [balance_clock_tree refresh_placement]
-if {$refed > 0} { size_clock_drivers }
-
-# the moves shift the macros' own flops, so macros out of their window are fed again
-set drifted {}
-foreach name [dict keys $macros] {
-    set lead [macro_lead $name]
-    if {$lead < $macro_lead_min || $lead > $macro_lead_max} { lappend drifted $name }
-}
-foreach name $drifted { feed_macro $name }
-estimate_parasitics -placement
-
 # port registers, which the port budgets count from the mean arrival
 set excluded_ports {clk pclk rst_n presetn scan_en test_mode}
 set port_flops {}

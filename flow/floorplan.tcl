@@ -72,6 +72,24 @@ foreach layer {Metal1 Metal2 Metal3} {
     odb::dbObstruction_create $block [[$block getTech] findLayer $layer] {*}$keepout
 }
 
+# monitor access window
+# The monitor reaches the chip's TopMetal2 through the block's Metal4, Metal5 and TopMetal1 near the
+# keep-out's centre. The window is kept free of the block's Metal4 and Metal5 wires. Its west end holds one
+# VDD and VSS pair of the TopMetal1 straps (flow/pdn.tcl, offset from the core's edge), where the monitor
+# takes its supply, and its east part lies between two strap pairs, clear of TopMetal1, for the monitor's
+# signal via stacks.
+set strap_offset 13.6
+set strap_pitch 75.6
+set keepout_center_x [expr {($keepout_x0 + $keepout_x1) / 2}]
+set keepout_center_y [expr {($keepout_y0 + $keepout_y1) / 2}]
+set strap_x [expr {$core_x0 + $strap_offset + floor(($keepout_center_x - $core_x0 - $strap_offset) / $strap_pitch) * $strap_pitch}]
+set window [list [dbu [expr {$strap_x - 4.0}]] [dbu [expr {$keepout_center_y - 10.0}]] \
+    [dbu [expr {$strap_x + 56.0}]] [dbu [expr {$keepout_center_y + 10.0}]]]
+foreach layer {Metal4 Metal5} {
+    odb::dbObstruction_create $block [[$block getTech] findLayer $layer] {*}$window
+}
+puts [format "monitor access window %.2f %.2f %.2f %.2f" {*}[lmap value $window { um $value }]]
+
 # The rails on the keep-out's north and south edges are cut by the Metal1 obstruction, so the placement
 # blockage and the row cut reach one row further to leave no cell on them.
 set keepout_rows_box [list [lindex $keepout 0] [dbu [expr {$keepout_y0 - $row_height}]] \
@@ -213,18 +231,21 @@ foreach port [$block getBTerms] {
 
 # West pins sit between the raw buffers, east pins beside the middle of the accumulator column, south pins
 # in the gap between u_bank1 and u_acc1.
+# The clock pins start the clock trunks, which run on Metal4 and Metal5, so they are drawn on Metal4.
+set trunk_pins {clk pclk}
 proc place_edge {edge layer center pitch track} {
-    global edge_pins die_width die_height
+    global edge_pins die_width die_height trunk_pins
     set count [llength $edge_pins($edge)]
     set first [expr {round(($center - ($count - 1) * $pitch / 2) / $track) * $track}]
     set index 0
     foreach name $edge_pins($edge) {
         set along [expr {$first + $index * $pitch}]
+        set pin_layer [expr {$name in $trunk_pins && $edge in {S N} ? "Metal4" : $layer}]
         switch $edge {
-            W { place_pin -pin_name $name -layer $layer -location [list 0 $along] -pin_size {0.8 0.2} -force_to_die_boundary }
-            E { place_pin -pin_name $name -layer $layer -location [list $die_width $along] -pin_size {0.8 0.2} -force_to_die_boundary }
-            S { place_pin -pin_name $name -layer $layer -location [list $along 0] -pin_size {0.2 0.8} -force_to_die_boundary }
-            N { place_pin -pin_name $name -layer $layer -location [list $along $die_height] -pin_size {0.2 0.8} -force_to_die_boundary }
+            W { place_pin -pin_name $name -layer $pin_layer -location [list 0 $along] -pin_size {0.8 0.2} -force_to_die_boundary }
+            E { place_pin -pin_name $name -layer $pin_layer -location [list $die_width $along] -pin_size {0.8 0.2} -force_to_die_boundary }
+            S { place_pin -pin_name $name -layer $pin_layer -location [list $along 0] -pin_size {0.2 0.8} -force_to_die_boundary }
+            N { place_pin -pin_name $name -layer $pin_layer -location [list $along $die_height] -pin_size {0.2 0.8} -force_to_die_boundary }
         }
         incr index
     }

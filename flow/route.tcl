@@ -43,16 +43,20 @@ if {$step eq "global"} {
 
     # repair on global-route parasitics
     # Extracted at the slow corner, run f1's routed layout read up to 1.04 ns of slew against 0.8 and
-    # 83 fF against a macro output's 64 after a repair with margins of 10%, and run f2's still 1.08 ns
-    # after 25%, so these keep 35%. Hold keeps 0.08 ns, since f2 read -0.031 ns after 0.05.
-    repair_design -slew_margin 35 -cap_margin 35
+    # 83 fF against a macro output's 64 after a repair with margins of 10%, f2's still 1.08 ns after 25%,
+    # and f4's 0.818 ns after 35%, so these keep 45%. Hold keeps 0.13 ns, since f2 read -0.031 ns after
+    # 0.05 and f4 -0.027 ns after 0.08, with 0.167 ns of setup slack left.
+    repair_design -slew_margin 45 -cap_margin 45
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair_design.rpt
 
     estimate_parasitics -global_routing
     repair_timing -setup -setup_margin 0.05 -repair_tns 100
-    repair_timing -hold -hold_margin 0.08 -max_buffer_percent 20
+    repair_timing -hold -hold_margin 0.13 -max_buffer_percent 20
+    # The setup repair's resizing and the hold buffers left 4 slew misses and a net of fanout 10 (run f4),
+    # so the design repair runs once more with the same margins.
+    repair_design -slew_margin 45 -cap_margin 45
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair_timing.rpt
