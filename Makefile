@@ -135,11 +135,16 @@ ci: function model-test place check-floorplan test-check-floorplan early xcheck 
 	check-kit check-kit-bad
 	@echo "ci: $(words $^) passed, 0 failed"
 
-# layout picture of the routed block for the documents, reduced to 32 colors to keep the file small
+# layout pictures of the routed block for the documents: the routed view, the placement with the macros
+# named, and the clock wiring by layer, each reduced to 32 colours to keep the files small
+PICTURES = routed placement clock
+
 picture: $(RESULTS)/6_final.odb
-	PICTURE_DB=$(RESULTS)/6_final.odb PICTURE_FILE=$(BUILD)/layout.png QT_QPA_PLATFORM=offscreen \
-		$(OPENROAD) scripts/layout_picture.tcl 2>&1 | tee $(LOGS)/picture.log
-	convert $(BUILD)/layout.png -colors 32 -strip doc/layout.png
+	for view in $(PICTURES); do \
+		PICTURE_DB=$(RESULTS)/6_final.odb PICTURE_VIEW=$$view PICTURE_FILE=$(BUILD)/layout_$$view.png QT_QPA_PLATFORM=offscreen \
+			$(OPENROAD) scripts/layout_picture.tcl 2>&1 | tee $(LOGS)/picture_$$view.log || exit 1; \
+		convert $(BUILD)/layout_$$view.png -colors 32 -strip doc/layout_$$view.png || exit 1; \
+	done
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -704,17 +704,39 @@ drop at the power of its workload.
 Clock tree and scan
 -------------------
 
-``clk`` enters at the middle of the south pins. Its tree nets above the last
-buffer level route on Metal4 and Metal5 at double width and spacing, and the
-leaf nets on Metal2 and Metal3. A leaf cluster has at most 8 sinks, the
-library's fanout limit. The skew over all ``clk`` sinks, registers and macro
-clock pins, is at most 0.6 ns. The tree is built to a slew of 0.2 ns at
-register and macro clock pins and 0.4 ns at other tree pins at the slow
-corner. Each macro clock pin arrives 0.1 ns to 0.3 ns ahead of its own capture
-and drive flops, from the same last buffer. ``pclk`` has its own small tree
-near the south edge.
+``clk`` and ``pclk`` enter on Metal4 at the middle of the south pins, and a
+``sg13g2_buf_16`` beside each pin drives its tree. The tree builder builds
+both trees after detailed placement, with leaf clusters of at most 8 sinks
+within 40 um, the library's fanout limit, and buffers at most 100 um apart.
+It balances the gated trees against the free branches. A trunk planned by
+script, with the tree builder's subtrees under each tap, would leave that
+balance to the script, since the tree builder does not balance the nets that
+it is given one by one. Three gates each drive 600 to 900 registers spread
+over the whole width, so that balance decides the skew.
 
-The 53 clock gates are ``sg13g2_slgcp_1`` cells instantiated in
+Every clock net above the last buffer level is a trunk and routes on Metal4
+and Metal5 at double width and spacing. A net that drives trunk buffers and
+registers together gets a leaf buffer for its registers, so every clock net is
+either a trunk or a leaf, and leaves route on Metal2 and Metal3. The tree is
+built to a slew of 0.2 ns at register and macro clock pins and 0.4 ns at
+other tree pins at the slow corner, and a driver over its limit is sized up.
+The skew over all ``clk`` sinks, registers and macro clock pins, is at most
+0.6 ns, and the registers behind the ports stay within 0.17 ns of the mean
+arrival. Each macro's clock pins are taken off the tree before it is built
+and hung on a buffer of their own, fed from the net of the macro's clock
+that puts them 0.1 ns to 0.3 ns ahead of the macro's capture and drive flops.
+
+The tree is judged at global route, with the parasitics of its routed
+layers. Straight-wire estimates give a clock wire 2.49 ohm/um where a
+double-width trunk has about 0.33, and moves made on them went wrong once
+routed. Metal4 is blocked over every macro and Metal5 runs east and west, so
+a trunk that must cross a macro of the accumulator column from north to
+south goes round it. The tree builder does not know this, and such trunks
+give the latest leaves and the highest clock slew. The runs behind these
+rules are recorded in ``runs/r10_routed_pass.rst`` and
+``runs/r12_clock_tree.rst``.
+
+The 176 clock gates are ``sg13g2_slgcp_1`` cells instantiated in
 ``acq_clock_gate``, with their test enable on ``scan_en``. The platform lists
 the cell as not to be used, which only keeps synthesis from inferring it.
 

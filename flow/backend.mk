@@ -15,7 +15,8 @@ ECO_BUILD = $(BUILD)/eco
 ECO_RESULTS = $(ECO_BUILD)/results
 
 .PHONY: cts global-route route final lef views gds handoff eco \
-	check-clocks clock-skew clock-slew clock-trunk clock-trunk-jog test-clock-checks
+	check-clocks clock-skew clock-slew clock-trunk clock-trunk-jog test-clock-checks \
+	port-registers port-registers-bad
 
 # clock tree and repair
 $(RESULTS)/4_1_cts.odb: $(RESULTS)/3_3_detail_place.odb $(STAMPS)/cts.sum $(BACKEND)
@@ -110,13 +111,22 @@ clock-trunk: $(RESULTS)/6_final.odb
 	CHECK_CORNER=slow CHECK_REPORT=$(BUILD)/reports/clock_trunk.rpt $(CHECK) scripts/clock_trunk_report.tcl \
 		2>&1 | tee $(LOGS)/clock_trunk.log
 
-check-clocks: clock-skew clock-slew clock-trunk
+# the plan's rule for the registers behind the stream ports, at every corner
+port-registers: $(FINAL)
+	(status=0; for corner in $(CORNERS); do \
+		CHECK_CORNER=$$corner CHECK_SPEF=$(RESULTS)/6_final_$$corner.spef $(CHECK) scripts/check_port_registers.tcl || status=1; \
+	done; exit $$status) 2>&1 | tee $(LOGS)/port_registers.log
+
+port-registers-bad: $(FINAL)
+	tests/cases/check_port_registers_bad.sh $(RESULTS) $(BUILD)/bad/port_registers 2>&1 | tee $(LOGS)/port_registers_bad.log
+
+check-clocks: clock-skew clock-slew clock-trunk port-registers
 
 # the trunk report on a copy with a Metal2 jog in a trunk net's pin via stack
 clock-trunk-jog: $(RESULTS)/6_final.odb
 	tests/cases/check_clock_trunk_jog.sh $(RESULTS)/6_final.odb $(BUILD)/bad/trunk_jog 2>&1 | tee $(LOGS)/clock_trunk_jog.log
 
 # each clock check must fail on a layout built to break it
-test-clock-checks: $(FINAL) clock-trunk-jog
+test-clock-checks: $(FINAL) clock-trunk-jog port-registers-bad
 	$(OPENROAD) scripts/make_bad_clocks.tcl 2>&1 | tee $(LOGS)/bad_clocks.log
 	tests/cases/check_clocks_bad.sh $(BUILD) 2>&1 | tee $(LOGS)/check_clocks_bad.log

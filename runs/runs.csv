@@ -23,3 +23,8 @@ f3,commit 0143cf9 (clock balancing after the tree),39979,global route stopped on
 f3b,f3 tree with clock moves at global route,39979,global route stopped (EST-0104),,,,,not routed,,r10_routed_pass.rst
 f3c,commit 3aedb35 (f3 tree; repair margins 35% and 0.08 ns),39979,global route and repair,-0.042,-0.076,0.080,0,not routed,,r10_routed_pass.rst
 f3c,commit 3aedb35,39979,GDS and whole sign-off (extracted),0.018,0,0.032,0,0,1944541,r10_routed_pass.rst
+f4,commit a1d71b6 flow without the clock moves (clock pins on Metal4),39979,global route and repair,-0.024,-0.024,0.077,0,not routed,1945477,r12_clock_tree.rst
+f4,commit a1d71b6 flow without the clock moves (clock pins on Metal4),39979,GDS and whole sign-off (extracted),0.167,0,-0.027,0,,,r12_clock_tree.rst
+B1,f4 placement; clock wires estimated at 0.33 ohm/um,39979,clock tree and global route (clk skew 0.791 ns),,,,0,not routed,,r12_clock_tree.rst
+B2,f4 placement; as B1 with buffers 200 um apart,39979,clock tree and global route (clk skew 0.835 ns),,,,,not routed,,r12_clock_tree.rst
+B3,f4 placement; -balance_levels,39979,clock tree (same tree as f4),,,,,not routed,,r12_clock_tree.rst
