@@ -61,11 +61,15 @@ foreach blockage [$block getBlockages] {
         lappend blockages [$blockage getBBox]
     }
 }
+# Obstructions on Metal4 and Metal5 alone are the monitor access window, which is checked below.
 set boxes {}
+set windows {}
 foreach obstruction [$block getObstructions] {
     set shape [$obstruction getBBox]
     if {[$shape getTechLayer] eq "NULL"} continue
-    dict lappend boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] [[$shape getTechLayer] getName]
+    set layer [[$shape getTechLayer] getName]
+    set corners [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    if {$layer in {Metal4 Metal5}} { dict lappend windows $corners $layer } else { dict lappend boxes $corners $layer }
 }
 set keepout_ok [expr {[llength $blockages] == 1 && [dict size $boxes] == 1}]
 check keepout_shapes $keepout_ok "[llength $blockages] hard placement blockages, [dict size $boxes] obstruction boxes"
@@ -83,6 +87,13 @@ if {$keepout_ok} {
         "placement blockage covers the obstruction with at most a row to spare"
     set share [expr {100.0 * [um [expr {$x1 - $x0}]] * [um [expr {$y1 - $y0}]] / ($die_width * $die_height)}]
     check keepout_size [expr {$share >= 5.5 && $share <= 6.5}] [format "%.2f%% of the outline" $share]
+    set window_ok [expr {[dict size $windows] == 1}]
+    if {$window_ok} {
+        lassign [lindex [dict keys $windows] 0] wx0 wy0 wx1 wy1
+        set window_ok [expr {[lsort [lindex [dict values $windows] 0]] eq {Metal4 Metal5} &&
+            $wx0 >= $x0 && $wx1 <= $x1 && $wy0 >= $y0 && $wy1 <= $y1}]
+    }
+    check monitor_window $window_ok "[dict size $windows] boxes on Metal4 and Metal5 alone, planned one inside the keep-out"
     set x_off [expr {[um [expr {$x0 + $x1}]] / 2 - $die_width / 3}]
     set y_off [expr {[um [expr {$y0 + $y1}]] / 2 - $die_height / 2}]
     check keepout_center [expr {abs($x_off) <= 4 && abs($y_off) <= 4}] \
@@ -131,7 +142,7 @@ if {[array size macro_box] == 9} {
         "u_cand in the middle of the column"
 }
 
-# pins: edges by group, Metal2 and Metal3 only
+# pins: edges by group, Metal2 and Metal3, and the clock pins on Metal4 where their trunks start
 set wrong {}
 set layers {}
 foreach port [$block getBTerms] {
@@ -151,7 +162,8 @@ foreach port [$block getBTerms] {
         foreach shape [$pin getBoxes] {
             set layer [[$shape getTechLayer] getName]
             dict set layers $layer 1
-            if {$layer ni {Metal2 Metal3}} { lappend wrong "$name on $layer" }
+            set planned [expr {$name in {clk pclk} ? {Metal4} : {Metal2 Metal3}}]
+            if {$layer ni $planned} { lappend wrong "$name on $layer" }
             switch $edge {
                 west { set ok [expr {[$shape xMin] == [$die xMin]}] }
                 east { set ok [expr {[$shape xMax] == [$die xMax]}] }

@@ -27,6 +27,7 @@ $pin setPlacementStatus PLACED
 set tech [$block getTech]
 foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] ni {Metal1 Metal2 Metal3}} continue
     set x0 [$box xMin]
     set y0 [$box yMin]
     set x1 [expr {$x0 + round(([$box xMax] - $x0) * 0.7)}]
