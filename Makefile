@@ -154,8 +154,8 @@ include flow/backend.mk
 include flow/checks.mk
 
 # whole flow to GDS, hand-off views, the sign-off command and the project's own checks
-# Every check runs, and the target fails if any one did. The ECO stage is left out, since its router
-# passes do not converge (runs/r11_eco_stage.rst).
+# Every check runs, and the target fails if any one did. The ECO stage is left out: its route converges,
+# but the extraction of its result cannot be read back (runs/r11_eco_stage.rst).
 SIGNOFF_OUT = build/signoff/chirp_acq
 
 signoff: handoff

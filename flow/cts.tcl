@@ -357,6 +357,49 @@ proc size_clock_drivers {} {
 }
 size_clock_drivers
 
+# trunks across the accumulator column
+# Metal4 is blocked over every macro and Metal5 runs east and west, so a clock net whose driver and load
+# lie on either side of a column macro goes round it. Run f4 read up to 0.595 ns of tree slew on such
+# nets in the south channel. Their drivers move into the channel west of the column, level with their
+# loads, so that the net reaches each accumulator channel from the west.
+set column_macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [regexp {(u_acc[0-3]|u_cand).u_macro$} [$inst getName]]} {
+        lappend column_macros [$inst getBBox]
+    }
+}
+if {[llength $column_macros] != 5} { error "expected 5 macros in the accumulator column, found [llength $column_macros]" }
+set column_x [tcl::mathfunc::min {*}[lmap box $column_macros { $box xMin }]]
+proc across_column {y0 y1} {
+    foreach box $::column_macros {
+        if {min($y0, $y1) < [$box yMin] && max($y0, $y1) > [$box yMax]} { return 1 }
+    }
+    return 0
+}
+set channel_offset [ord::microns_to_dbu 12.0]
+set moved 0
+foreach net [sta::find_all_clk_nets] {
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} continue
+    set inst [$driver getInst]
+    lassign [$inst getLocation] x y
+    if {$x < $column_x} continue
+    set load_ys {}
+    set across 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [[$iterm getInst] getLocation] load_x load_y
+        lappend load_ys $load_y
+        if {$load_x >= $column_x && [across_column $y $load_y]} { set across 1 }
+    }
+    if {!$across} continue
+    $inst setLocation [expr {$column_x - $channel_offset}] [expr {round([tcl::mathop::+ {*}$load_ys] / double([llength $load_ys]))}]
+    incr moved
+}
+puts "clock drivers moved into the channel west of the accumulator column: $moved"
+detailed_placement
+estimate_parasitics -placement
+
 # port registers, which the port budgets count from the mean arrival
 set excluded_ports {clk pclk rst_n presetn scan_en test_mode}
 set port_flops {}
