@@ -742,7 +742,7 @@ the cell as not to be used, which only keeps synthesis from inferring it.
 
 Every flop is replaced by its scan equivalent after the floorplan and before
 the power grid, because ``scan_replace`` stops on this kit once the grid
-exists. After global placement the 5,636 scan flops are stitched into eight
+exists. After global placement the 5,755 scan flops are stitched into eight
 chains by location. Chains 0 to 6 hold ``clk`` flops and chain 7 holds
 ``pclk`` flops, so no chain crosses domains and none needs a lockup latch.
 
@@ -755,7 +755,7 @@ chains by location. Chains 0 to 6 hold ``clk`` flops and chain 7 holds
      - ports
    * - 0 to 6
      - ``clk``
-     - 763
+     - 780
      - ``scan_in[i]``, ``scan_out[i]``
    * - 7
      - ``pclk``

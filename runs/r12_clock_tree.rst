@@ -98,30 +98,92 @@ global route confirmed 9 of them. The prediction of a moved branch's delay
 from the arrival at the nearest pin of another trunk net is not good enough
 to balance by, so no move of that kind stays in the flow.
 
-A fifth variant, with the tree builder's obstruction handling turned on and
-the keep-out's placement blockage lifted during the tree, had not finished
-its tree when the release run started, and is not judged here.
+Runs f5 and f6
+--------------
 
-What the release run takes
---------------------------
+Run f5 is commit d112623 through ``make handoff``: f4's tree, the monitor
+window on the strap pair, and the global-route repair at 45% and 0.13 ns
+with a second design repair. Its sign-off (out folder ``build/signoff/f5``,
+without drc, which was stopped once f6 had passed) met setup by 0.134 ns and
+hold by 0.065 ns, and failed on a scan hop's slew (0.9998 ns at
+``u_pair.slot[0].data[21]$_DFF_P_/SCD``) and on one antenna ratio of 230.5.
+The hold repair took 1,224 buffers against f4's 459.
 
-The release run keeps the tree builder's tree of f4 and repairs at global
-route with 45% slew and capacitance margins and 0.13 ns of hold, followed by
-a second design repair, since f4 missed hold by 0.027 ns and slew on three
-pins after 35% and 0.08 ns.
+Run f6 adds one step after the tree's sizing: each clock net whose driver
+and a load lie on either side of an accumulator-column macro has its driver
+moved into the channel west of the column, level with its loads. On f4's
+tree at global route this moved 12 drivers and took the tree slew from 0.292
+to 0.227 ns and the skew from 0.725 to 0.689 ns; routed and extracted it did
+more, since the global route read the detours far too short:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, slow corner
+     - f4
+     - f5
+     - f6
+   * - clk skew (``make clock-skew``)
+     - 0.658 ns
+     - 0.673 ns
+     - 0.607 ns
+   * - clk skew, typical and fast
+     - 0.438, 0.356 ns
+     - 0.470, 0.380 ns
+     - 0.385, 0.292 ns
+   * - clock tree slew (``make clock-slew``)
+     - 0.595 ns
+     - 0.418 ns
+     - 0.297 ns
+   * - port registers from the mean (``make port-registers``)
+     - 0.309 ns
+     - 0.276 ns
+     - 0.266 ns
+   * - clock-trunk findings
+     - 1,401
+     - 1,461
+     - 1,391
+
+f6 was built from f5's placement with the moves in a working copy of
+``flow/cts.tcl`` (``build/f6``, later moved to ``build/flow``), and commit
+05cc914 holds that flow.
+
+Sign-off of f6
+--------------
+
+``signoff run signoff/chirp_acq.toml --record`` judged f6 in both modes at
+the slow, typical and fast corners (out folder ``build/signoff/chirp_acq``,
+sign-off 1.6d), with f6's views committed::
+
+    PASS  electrical   19 of 19 items passed, 146 s
+    PASS  slack        39 of 39 items passed, 154 s
+    PASS  clocks       16 of 16 items passed, 232 s
+    PASS  drc          3 of 3 items passed, 2077 s
+    SIGNOFF PASS chirp_acq: 30 passed; not applicable: frozen, levels, faults, record
+
+Setup is met by 0.016 ns (func, slow) and 1.315 ns (shift, slow), hold by
+0.065 ns at the fast corner. IR drop is 0.133% (1.6 mV), power over the
+workload run 32.0 mW (clock 15.0 mW), wire length 3.34 m with 390,402 vias,
+and utilization 63.7% after the tree and repairs. The project's checks pass
+on f6 except clock skew, the port-register rule and the trunk report (Open).
+The keep-out ring is 1.786 times as dense in power as the rest (77th
+percentile of same-size tiles), and the scan shift simulation passes
+through all eight chains.
 
 Open
 ----
 
-- clk skew is 0.058 ns over the limit at the slow corner on f4. The latest
+- clk skew is 0.007 ns over the limit at the slow corner on f6. The latest
   sinks are the single-register gates behind the tree builder's delay
-  buffers and the south-channel leaves; the earliest are the accumulator
-  macros, led 0.17 ns ahead of their flops by the plan's rule.
-- The tree slew misses come from trunks that go round the accumulator
-  macros. A trunk that enters each accumulator channel from the west
-  channel needs the tree above the channels to be placed by script, with
-  the tree builder's balancing of gated trees done by hand. It has not
-  been built.
-- The trunk report lists 1,401 findings on f4, 1,351 of them trunk wires on
+  buffers; the earliest are the accumulator macros, led ahead of their flops
+  by the plan's rule. Five variants (B1 to B3, the late-leaf pass and the
+  column moves) were judged; only the column moves helped.
+- The sample registers on the west edge lie 0.266 ns from the mean arrival
+  at slow, against the plan's 0.17 ns. Sign-off's own limit of 0.5 ns is
+  met.
+- The trunk report lists 1,391 findings on f6, nearly all trunk wires on
   Metal2 and Metal3 at buffer pins. The router reaches a trunk pin through
   short jogs on the lower layers, and no via-in-pin access was scripted.
+- A fifth variant, with the tree builder's obstruction handling turned on
+  and the keep-out's placement blockage lifted during the tree, was stopped
+  before its tree was done and is not judged.

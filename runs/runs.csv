@@ -28,3 +28,8 @@ f4,commit a1d71b6 flow without the clock moves (clock pins on Metal4),39979,GDS 
 B1,f4 placement; clock wires estimated at 0.33 ohm/um,39979,clock tree and global route (clk skew 0.791 ns),,,,0,not routed,,r12_clock_tree.rst
 B2,f4 placement; as B1 with buffers 200 um apart,39979,clock tree and global route (clk skew 0.835 ns),,,,,not routed,,r12_clock_tree.rst
 B3,f4 placement; -balance_levels,39979,clock tree (same tree as f4),,,,,not routed,,r12_clock_tree.rst
+f5,commit d112623,39979,global route and repair,-0.083,-0.163,-0.030,0,not routed,,r12_clock_tree.rst
+f5,commit d112623,39979,GDS and sign-off without drc (extracted),0.134,0,0.065,0,,,r12_clock_tree.rst
+f5 eco,ECO stage on f5 with the trunk rule lifted,39979,routed (0 violations); extraction unreadable (STA-1670),,,,,0,,r11_eco_stage.rst
+f6,commit 05cc914,39979,global route and repair,-0.044,-0.044,-0.030,0,not routed,,r12_clock_tree.rst
+f6,commit 05cc914,39977,GDS and whole sign-off (SIGNOFF PASS),0.016,0,0.065,0,0,1964777,r12_clock_tree.rst

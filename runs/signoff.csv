@@ -1,0 +1,17 @@
+name,figure,value
+chirp_acq,bench_load_pct,45.58
+chirp_acq,bench_report_latency_cycles,12
+chirp_acq,bench_spectrum_cycles,3421
+chirp_acq,cell_area_um2,962906
+chirp_acq,core_area_um2,3.08565e+06
+chirp_acq,die_area_um2,3.2432e+06
+chirp_acq,excepted_endpoints,2926
+chirp_acq,exceptions,12
+chirp_acq,hold_slack_ns,0.065125
+chirp_acq,max_delays_ns,28.6956
+chirp_acq,period_ns,8.6956
+chirp_acq,power_mw,31.9972
+chirp_acq,setup_slack_ns,0.016263
+chirp_acq,synth_cells,49748
+chirp_acq,timed_endpoints,26271
+chirp_acq,wire_length_um,3.33565e+06
