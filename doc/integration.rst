@@ -8,11 +8,13 @@ TopMetal1 straps. TopMetal2 is left to the chip. The function, the registers
 and the port protocols are given in the specification and the interface
 specification.
 
-Figures name their run. Run f3c is the flow of commit 3aedb35 in
-``build/f3c``, judged by ``signoff run`` with the out folder
-``build/signoff/f3c``. The timing views of f3c were written with the view step
-of ``flow/finish.tcl`` as it stands in this release and checked with
-``make check-views``. The design is not signed off (Open items).
+Figures name their run. Run f6 is the flow of commit 05cc914 in
+``build/flow``, judged by ``signoff run`` with the out folder
+``build/signoff/chirp_acq`` and by the project's own checks. The timing views
+of f6 were written by the view step of ``flow/finish.tcl`` in that flow and
+checked with ``make check-views``. Run f6 gives SIGNOFF PASS, so the block is
+signed off by ``signoff``, while three of the project's own clock checks still
+miss (Open items).
 
 Ports
 -----
@@ -91,7 +93,7 @@ and their order along each edge in ``flow/pin_order.cfg``.
      -
 
 ``apb_paddr[1:0]`` and ``apb_pwdata[31:16]`` are not read. The mean register
-clock arrival in run f3c is:
+clock arrival in run f6 is:
 
 .. list-table::
    :header-rows: 1
@@ -101,20 +103,20 @@ clock arrival in run f3c is:
      - typical
      - fast
    * - ``clk``
-     - 2.636 ns
+     - 2.635 ns
      - 1.646 ns
-     - 1.153 ns
+     - 1.154 ns
    * - ``pclk``
-     - 1.161 ns
-     - 0.725 ns
-     - 0.504 ns
+     - 1.157 ns
+     - 0.722 ns
+     - 0.502 ns
 
 Clocks
 ------
 
-``clk`` and ``pclk`` are asynchronous to each other and enter at the middle of
-the south pins. Every path between them inside the block is bounded by the
-block's own constraints.
+``clk`` and ``pclk`` are asynchronous to each other and enter on Metal4 at the
+middle of the south pins. Every path between them inside the block is bounded
+by the block's own constraints.
 
 .. list-table::
    :header-rows: 1
@@ -141,7 +143,7 @@ Timing is signed off at the slow corner (1.08 V, 125 C) and the fast corner
 corners. Early cell delays and all net delays carry 0.95 and 1.05. The maximum
 transition is 0.8 ns on data nets and 0.4 ns on clock nets at every corner.
 The block's own clock tree gives it the following insertion delay from its
-clock pins, as written in the timing views of run f3c:
+clock pins, as written in the timing views of run f6:
 
 .. list-table::
    :header-rows: 1
@@ -150,11 +152,11 @@ clock pins, as written in the timing views of run f3c:
      - slow, earliest to latest
      - fast, earliest to latest
    * - ``clk``
-     - 1.735 to 3.422 ns
-     - 0.814 to 1.560 ns
+     - 2.172 to 3.207 ns
+     - 0.975 to 1.402 ns
    * - ``pclk``
-     - 0.952 to 1.256 ns
-     - 0.427 to 0.537 ns
+     - 0.947 to 1.254 ns
+     - 0.424 to 0.534 ns
 
 Resets
 ------
@@ -177,7 +179,7 @@ Every flop is a scan flop, and the clock gates take their test enable from
 chain crosses domains. The chain order of a build is written to
 ``reports/scan_chains.txt`` of its folder.
 
-.. list-table:: Scan chains of run f3c
+.. list-table:: Scan chains of run f6
    :header-rows: 1
 
    * - chains
@@ -208,28 +210,28 @@ chip joins them from its TopMetal2 grid. Inside the block the straps feed the
 Metal1 rails of every row through stacked vias, and Metal5 straps over each
 SRAM join its supply pins. The block draws nothing on TopMetal2.
 
-The static drop of run f3c at the power of the workload run is 1.52 mV
-(0.126%) on ``VSS`` and 1.40 mV (0.117%) on ``VDD``, with ideal supplies at
+The static drop of run f6 at the power of the workload run is 1.60 mV
+(0.133%) on ``VDD`` and 1.22 mV (0.102%) on ``VSS``, with ideal supplies at
 the TopMetal1 straps. The drops of the block and the chip add, so the chip's
 own drop to the straps must stay within the rest of the 2% limit of each rail.
 
-.. list-table:: Power of run f3c, workload run, function mode, typical corner
+.. list-table:: Power of run f6, workload run, function mode, typical corner
    :header-rows: 1
 
    * - part
      - power
    * - clock network
-     - 15.2 mW
+     - 15.0 mW
    * - flops
      - 7.7 mW
    * - macros
      - 5.9 mW
    * - combinational logic
-     - 3.4 mW
+     - 3.5 mW
    * - leakage
      - 0.02 mW
    * - total
-     - 32.2 mW
+     - 32.0 mW
 
 The activity comes from a simulation without cell delays, so glitch power is
 not included.
@@ -248,8 +250,9 @@ of the block's Metal4 and Metal5. Its west part holds one ``VDD`` and ``VSS``
 pair of the TopMetal1 straps, which are the monitor's supply taps. Its east
 part is also free of TopMetal1, for the monitor's signal via stacks from
 TopMetal2. The floorplan stage prints the exact box as ``monitor access
-window X0 Y0 X1 Y1`` (um) in its log. Run f3c predates the window, so its
-Metal4 and Metal5 are not kept out of it.
+window X0 Y0 X1 Y1`` (um) in its log. In run f6 it is the box from (710.16,
+725.21) to (770.16, 745.21) um, and the abstract leaves it open on Metal4,
+Metal5 and TopMetal1.
 
 Timing views
 ------------
@@ -263,8 +266,8 @@ its driving cells.
 OpenROAD's ``write_timing_model`` leaves out the timing derates. The view step
 therefore times every arc of a stream, APB and scan port again on the flat
 layout with the corner's derates and parasitics, and replaces the tool's
-values. The tool's own views of run f3c were optimistic by up to 0.72 ns at
-the slow corner and 0.12 ns at the fast corner. The view step also writes the
+values. The tool's own views are not kept, so their error against the
+derated views was not measured on run f6. The view step also writes the
 transition limits on every signal pin, 0.4 ns on ``clk`` and ``pclk`` and
 0.8 ns on the rest.
 
@@ -277,17 +280,18 @@ To use the views:
   OpenSTA takes that delay out of the arcs again.
 - Set the cell derates of the block's instance to 1.0, early and late. The
   views hold the block's derates already, and the top's would be applied a
-  second time to its clock-to-output arcs (rpt_valid lost 0.49 ns of slack in
-  OpenSTA at 1.1235).
+  second time to its clock-to-output arcs. The rising ``rpt_valid`` arc of the
+  slow view of run f6 is 4.56 ns at 10 fF, so a late derate of 1.1235 would
+  take 0.56 ns of slack from it.
 - Judge hold on output ports with the fast view.
 
 The views leave out:
 
 - The early clock-to-output delays at the slow corner and the late ones at the
   fast corner. Each view has one table per output, late in the slow view and
-  early in the fast view. Through the slow view, hold on an output reads up to
-  0.658 ns better than flat (rpt_valid), and through the fast view setup up to
-  0.198 ns better, in run f3c.
+  early in the fast view. In run f6, hold on an output reads up to 0.780 ns
+  better through the slow view than flat, and setup up to 0.225 ns better
+  through the fast view (both at ``rpt_doppler[2]``).
 - Derates on the arcs of ``rst_n`` and ``presetn``, which keep the tool's
   values. Both are asynchronous and bounded by their own maximum delay.
 - The input transition. The setup and hold constraints are scalars, taken
@@ -303,7 +307,7 @@ more than 10 ps on an input, or on the output side that the view holds, when a
 pin lacks its transition limit, or when the view's library or conditions are
 not those of its corner. ``make check-views-bad`` shows it failing on an
 edited slow view without the aging derate and on one with the data limit on
-its clock pins. On run f3c the largest differences were:
+its clock pins. On run f6 the largest differences were:
 
 .. list-table::
    :header-rows: 1
@@ -319,20 +323,20 @@ its clock pins. On run f3c the largest differences were:
      - 0.0 ps
      - 0.0 ps
    * - ``clk`` outputs
-     - -7.3 ps
+     - -7.7 ps
      - not held
      - not held
-     - +1.7 ps
+     - +2.8 ps
    * - ``pclk`` inputs
      - 0.0 ps
-     - -0.1 ps
      - 0.0 ps
-     - +0.1 ps
+     - 0.0 ps
+     - 0.0 ps
    * - ``pclk`` outputs
-     - -8.3 ps
+     - -7.9 ps
      - not held
      - not held
-     - +2.6 ps
+     - +2.4 ps
 
 The output differences come from the linear interpolation of the view's load
 table at 10 fF.
@@ -340,9 +344,11 @@ table at 10 fF.
 Open items
 ----------
 
-The block is not signed off. Run f3c gave SIGNOFF FAIL on data slew, clock
-fanout and port register skew, and the project's own clock checks fail. Each
-miss stands in ``signoff/pending`` with its cause.
+Run f6 gives SIGNOFF PASS with every applicable check of ``signoff`` passing,
+so the block is signed off by sign-off. The project's own clock skew, port
+register and clock-trunk checks still miss on it, and the ECO stage and one
+mutant survivor are open. Each item stands in ``signoff/pending`` with its
+figure and cause.
 
 .. list-table::
    :header-rows: 1
@@ -351,51 +357,26 @@ miss stands in ``signoff/pending`` with its cause.
      - figure
      - limit
      - run
-   * - data slew at the slow corner
-     - 5 pins over, worst 1.025 ns
-     - 0.8 ns
-     - f3c, sign-off
-   * - clock driver fanout
-     - 10 pins over, worst 18
-     - 8
-     - f3c, sign-off
-   * - port registers against the mean clock arrival
-     - 0.645 ns, 16 of 136 registers
-     - 0.5 ns
-     - f3c, sign-off
    * - clk skew
-     - 1.347 ns slow, 0.858 ns typical, 0.635 ns fast
+     - 0.607 ns slow, 0.385 ns typical, 0.292 ns fast
      - 0.6 ns
-     - f3c, ``make clock-skew``
-   * - clock tree slew
-     - 0.465 ns at the slow corner on 5 pins
-     - 0.4 ns
-     - f3c, ``make clock-slew``
+     - f6, ``make clock-skew``
+   * - port registers against the mean clock arrival
+     - 0.266 ns at the slow corner, 48 of 92 registers over, 0.163 ns typical,
+       0.126 ns fast
+     - 0.17 ns in the specification (Clock tree and scan), 0.5 ns in
+       sign-off, which is met at 0.252 ns
+     - f6, ``make port-registers``
    * - clock-trunk report
-     - 813 findings
+     - 1,391 findings
      - empty
-     - f3c, ``make clock-trunk``
-   * - cells against the plan
-     - 39,977 logic cells
-     - about 31,000 planned
-     - f2 and f3c, synthesis
-   * - setup at detailed placement, ideal clocks
-     - -1.03 ns
-     - repaired later
-     - f2 and f3c
-   * - bench cases at the exact guard distance and with equal pair scores
-     - missing
-     - none
-     - bench
+     - f6, ``make clock-trunk``
    * - mutant survivor 98
-     - 1 survivor
+     - 1 survivor, not covered by a proof
      - none
-     - bench
+     - f6, sign-off
    * - ECO stage
-     - 140 clock nets left open
+     - 1 antenna violation left after three repairs, extraction not readable
+       (STA-1670)
      - none
-     - f2, ``make eco``
-   * - sign-off record
-     - none recorded
-     - a passing run
-     - none
+     - f5, ``make eco``

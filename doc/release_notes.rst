@@ -5,19 +5,20 @@ Release 1.0 (draft)
 -------------------
 
 This is a draft of release 1.0 of ``chirp_acq``, the preamble acquisition
-engine, for chip integration. It is not signed off, and it will not be until
-``make signoff`` gives SIGNOFF PASS and the project's own checks pass on the
-final database. Its views are built from run f3c, the best routed database so
-far, whose sign-off gave SIGNOFF FAIL. The misses are listed in the
-integration notes (Open items). Every view will be built again from the final
-database, and the committed views in ``signoff/views`` will be replaced with
-those, which the sign-off check ``rebuilt`` compares.
+engine, for chip integration. Its views are built from run f6, the flow of
+commit 05cc914 in ``build/flow``, which is the final routed database. Its
+sign-off, with the out folder ``build/signoff/chirp_acq``, gave SIGNOFF PASS,
+so the block is signed off by ``signoff``. The project's own clock skew, port
+register and clock-trunk checks still miss on it, and the release remains a
+draft. The misses are listed in the integration notes (Open items). The
+committed views in ``signoff/views`` are those of run f6, and the sign-off
+check ``rebuilt`` found them equal to the ones the run built.
 
 Deliverables
 ------------
 
 A build writes its results to ``build/flow/results`` (``RESULTS``). The sizes
-are those of run f3c.
+are those of run f6.
 
 .. list-table::
    :header-rows: 1
@@ -25,34 +26,34 @@ are those of run f3c.
    * - deliverable
      - file
      - built by
-     - size, run f3c
+     - size, run f6
    * - routed layout
      - ``RESULTS/6_final.gds``
      - ``make gds``
-     - 65,846,672 bytes
+     - 66,373,702 bytes
    * - abstract
      - ``signoff/views/chirp_acq.lef``, from ``RESULTS/chirp_acq.lef``
      - ``make lef``
-     - 46,646 bytes
+     - 51,817 bytes
    * - timing view, slow corner
      - ``signoff/views/chirp_acq_slow.lib``, from
        ``RESULTS/chirp_acq_slow.lib``
      - ``make views``, ``make update-views``
-     - 152,799 bytes
+     - 152,820 bytes
    * - timing view, fast corner
      - ``signoff/views/chirp_acq_fast.lib``, from
        ``RESULTS/chirp_acq_fast.lib``
      - ``make views``, ``make update-views``
-     - 152,824 bytes
+     - 152,826 bytes
    * - netlist, without filler cells
      - ``RESULTS/6_final.v``
      - ``make final``
-     - 6,767,067 bytes
+     - 6,867,677 bytes
    * - parasitics, slow, typical and fast
      - ``RESULTS/6_final_slow.spef``, ``6_final_typ.spef``,
        ``6_final_fast.spef``
      - ``make final``
-     - 57,952,213, 57,963,187 and 57,988,790 bytes
+     - 58,501,026, 58,511,297 and 58,537,066 bytes
    * - constraints, every mode and corner
      - ``constraints/chirp_acq.sdc``
      - committed
@@ -60,7 +61,7 @@ are those of run f3c.
    * - constraints as the flow last read them
      - ``RESULTS/6_final.sdc``
      - ``make final``
-     - 143,973 bytes
+     - 143,766 bytes
    * - kit tightening
      - ``scripts/tighten_kit.tcl``, described in the run-time kit document
      - committed, run by ``make kit``
@@ -76,7 +77,7 @@ are those of run f3c.
    * - clock-trunk report
      - ``build/flow/reports/clock_trunk.rpt``
      - ``make clock-trunk``
-     - 813 findings, 88,382 bytes
+     - 1,391 findings, 173,279 bytes
    * - specification, interface specification, integration notes
      - ``doc/spec.rst``, ``doc/interface.rst``, ``doc/integration.rst``
      - committed
@@ -91,28 +92,29 @@ Acceptance
 ----------
 
 The release is complete when sign-off passes with the derate and the
-transition limits applied and the clock-trunk report is empty. Run f3c meets
-setup and hold in both modes at every corner. Its clock-trunk report has 813
-findings, and sign-off fails on 5 data slew misses, 10 clock fanout misses and
-16 port registers too early.
+transition limits applied and the clock-trunk report is empty. Run f6 meets
+the first condition. Sign-off passes, and setup and hold are met in both modes
+at every corner, with a worst slack of +0.016 ns for setup and +0.065 ns for
+hold. Its clock-trunk report has 1,391 findings, so the release is not
+complete.
 
-.. list-table:: Checks of the views and the kit, run f3c
+.. list-table:: Checks of the views and the kit, run f6
    :header-rows: 1
 
    * - check
      - result
    * - ``make check-views``, slow and fast
-     - pass, largest difference 8.3 ps
+     - pass, largest difference 7.9 ps
    * - ``make check-views-bad``
      - fails on both edited views, as it must
    * - ``make check-kit``
      - pass
    * - ``make check-kit-bad``
      - fails on all six planted loosenings, as it must
-   * - sign-off ``rebuilt``, committed views against those rebuilt from a
-       copy of run f3c in another folder
-     - both Liberty views equal; the abstract differs only in its first line,
-       which names the folder of the database
+   * - sign-off ``rebuilt``, committed views against those of run f6
+     - the abstract and both Liberty views equal
 
-Not yet run on this release: a whole ``make signoff``, the views' check on
-the typical view, and the flat timing of the block inside the chip.
+Not yet run on this release: a whole ``make signoff`` from a clean checkout
+(the sign-off and the own checks of run f6 ran on the results of its flow),
+the views' check on the typical view, and the flat timing of the block inside
+the chip.
