@@ -170,6 +170,22 @@ The keep-out ring is 1.786 times as dense in power as the rest (77th
 percentile of same-size tiles), and the scan shift simulation passes
 through all eight chains.
 
+The same verdict from a clean checkout
+--------------------------------------
+
+``make signoff`` was run on a clean clone of commit 8facd7b, whose flow is
+f6's, with an empty build folder (8 threads, 2 h 15 min while other runs
+shared the machine). It rebuilt f6 exactly: SIGNOFF PASS with 30 checks,
+setup +0.016263 ns, hold +0.065133 ns, 32.0 mW and 3,335,647 um of wire,
+and the ``record`` check found every recorded figure within 2%::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS chirp_acq: 30 passed; not applicable: lock, frozen, levels, faults
+
+The project's checks failed as on f6. That Makefile stopped the clock
+checks at the first miss (clock skew 0.607 ns), so the slew, trunk and
+port-register checks did not run in it; the target now runs every check.
+
 Open
 ----
 
