@@ -41,7 +41,7 @@ $(eval $(call stamp_rule,detail_place,flow/detail_place.tcl))
 COMMON = $(STAMPS)/common.sum $(KIT)/kit.done
 
 .PHONY: all kit synth floorplan place timing check-floorplan test-check-floorplan early ci picture clean-flow \
-	function bench-k8 bench-bad model-test cases cases-check signoff
+	function bench-k8 bench-bad model-test cases cases-check signoff signed-picture signed-views
 
 all: place
 
@@ -153,17 +153,27 @@ clean-flow:
 include flow/backend.mk
 include flow/checks.mk
 
-# whole flow to GDS, hand-off views, the sign-off command and the project's own checks
-# Every check runs, and the target fails if any one did. The ECO stage is left out: its route converges,
-# but the extraction of its result cannot be read back (runs/r11_eco_stage.rst).
-SIGNOFF_OUT = build/signoff/chirp_acq
+# whole flow to GDS, the ECO stage on the routed database, hand-off views of its result, the sign-off
+# command and the project's own checks on it
+# Every check runs, and the target fails if any one did. The floorplan and reset checks read the flow's
+# own build, everything after routing reads the ECO build.
+SIGNOFF_OUT = build/signoff/chirp_acq_eco
+ECO_MAKE = $(MAKE) -k --no-print-directory BUILD=$(ECO_BUILD) -o $(ECO_RESULTS)/5_2_detail_route.odb -o $(KIT)/kit.done
 
-signoff: handoff
+signoff: eco
 	status=0; \
-	$(MAKE) --no-print-directory check-floorplan xcheck xcheck-bad || status=1; \
-	$(MAKE) --no-print-directory check-clocks test-clock-checks || status=1; \
-	$(MAKE) --no-print-directory check-lef check-lef-bad check-views check-views-bad check-kit check-kit-bad || status=1; \
-	$(MAKE) --no-print-directory scan-shift scan-shift-bad SCAN_DB=$(RESULTS)/6_final.odb || status=1; \
-	signoff run signoff/chirp_acq.toml -D results=$(RESULTS) --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory keepout-power keepout-power-bad KEEPOUT_POWER=$(SIGNOFF_OUT)/power/instances.tsv || status=1; \
+	$(MAKE) -k --no-print-directory check-floorplan xcheck xcheck-bad || status=1; \
+	$(ECO_MAKE) check-clocks test-clock-checks || status=1; \
+	$(ECO_MAKE) check-lef check-lef-bad check-views check-views-bad check-kit check-kit-bad || status=1; \
+	$(ECO_MAKE) scan-shift scan-shift-bad SCAN_DB=$(ECO_RESULTS)/6_final.odb SCAN_CHAINS=$(BUILD)/reports/scan_chains.txt \
+		|| status=1; \
+	signoff run signoff/chirp_acq_eco.toml -D results=$(ECO_RESULTS) --out $(SIGNOFF_OUT) || status=1; \
+	$(ECO_MAKE) keepout-power keepout-power-bad KEEPOUT_POWER=$(SIGNOFF_OUT)/power/instances.tsv || status=1; \
 	exit $$status
+
+# the pictures and the committed views, from the layout that sign-off judges
+signed-picture: eco
+	$(ECO_MAKE) picture
+
+signed-views: eco
+	$(ECO_MAKE) update-views lef-view

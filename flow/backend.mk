@@ -7,7 +7,7 @@ $(eval $(call stamp_rule,cts,flow/cts.tcl flow/clock_tree.tcl))
 $(eval $(call stamp_rule,repair,flow/repair.tcl))
 $(eval $(call stamp_rule,route,flow/route.tcl))
 $(eval $(call stamp_rule,finish,flow/finish.tcl))
-$(eval $(call stamp_rule,eco,flow/eco.tcl))
+$(eval $(call stamp_rule,eco,flow/eco.tcl flow/eco_clock.tcl))
 BACKEND = $(STAMPS)/backend.sum $(COMMON)
 SRAMS = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -16,7 +16,7 @@ ECO_RESULTS = $(ECO_BUILD)/results
 
 .PHONY: cts global-route route final lef views gds handoff eco \
 	check-clocks clock-skew clock-slew clock-trunk clock-trunk-jog test-clock-checks \
-	port-registers port-registers-bad
+	port-registers port-registers-bad macro-lead
 
 # clock tree and repair
 $(RESULTS)/4_1_cts.odb: $(RESULTS)/3_3_detail_place.odb $(STAMPS)/cts.sum $(BACKEND)
@@ -89,8 +89,9 @@ $(ECO_RESULTS)/5_2_detail_route.odb: $(FINAL) $(STAMPS)/eco.sum $(BACKEND)
 	FROZEN_BUILD=$(BUILD) FLOW_BUILD=$(ECO_BUILD) openroad -exit -no_init -threads $(THREADS) flow/eco.tcl \
 		2>&1 | tee $(ECO_BUILD)/logs/5_3_eco.log
 
+# The kit is the flow build's, so the ECO build must not remake it from stamps of its own.
 eco: $(ECO_RESULTS)/5_2_detail_route.odb
-	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) -o $(ECO_RESULTS)/5_2_detail_route.odb handoff
+	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) -o $(ECO_RESULTS)/5_2_detail_route.odb -o $(KIT)/kit.done handoff
 
 # clock checks on the final layout
 CHECK = CHECK_DB=$(RESULTS)/6_final.odb openroad -exit -no_init -threads $(THREADS)
@@ -120,7 +121,12 @@ port-registers: $(FINAL)
 port-registers-bad: $(FINAL)
 	tests/cases/check_port_registers_bad.sh $(RESULTS) $(BUILD)/bad/port_registers 2>&1 | tee $(LOGS)/port_registers_bad.log
 
-check-clocks: clock-skew clock-slew clock-trunk port-registers
+# the plan's lead of each macro's clock pin over its capture and drive flops, at the slow corner where the
+# read path binds
+macro-lead: $(FINAL)
+	CHECK_CORNER=slow CHECK_SPEF=$(RESULTS)/6_final_slow.spef $(CHECK) scripts/check_macro_lead.tcl 2>&1 | tee $(LOGS)/macro_lead.log
+
+check-clocks: clock-skew clock-slew clock-trunk port-registers macro-lead
 
 # the trunk report on a copy with a Metal2 jog in a trunk net's pin via stack
 clock-trunk-jog: $(RESULTS)/6_final.odb

@@ -41,12 +41,27 @@ foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMas
 
 # extracted parasitics of the frozen layout
 # Sign-off times every corner on one extraction, which the flow writes as the typical one, so hold is read
-# on it. The slow corner keeps the flow's 12% more capacitance. Placement estimates replace the extracted
-# values only on the nets that the change makes or alters.
+# on it. The slow corner keeps the flow's 12% more capacitance. A placement estimate of every net comes
+# first, since the estimator is set up by it, and the extracted values then stand over it. Only the nets
+# that the change makes or alters are estimated again (update_nets).
+estimate_parasitics -placement
 read_spef -corner slow $frozen/6_final_slow.spef
 read_spef -corner fast $frozen/6_final_typ.spef
 est::set_parasitics_src placement
 report_stage 5_3_eco_before
+
+proc sta_pin_of {iterm} {
+    return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+# An estimate alone leaves the delays as they were, so they are invalidated after it.
+proc update_nets {nets} {
+    foreach net [lsort -unique $nets] {
+        if {$net eq "NULL"} continue
+        est::estimate_parasitic_net [sta::find_net [$net getName]]
+    }
+    sta::delays_invalid
+}
 
 global_route -start_incremental
 
@@ -61,12 +76,27 @@ proc pin_location {name} {
 }
 
 # slew
-# Sign-off of run f5 read about 1.0 ns at the loads of one long net, a scan hop across the
-# pairing unit. A buffer beside the driver takes every load of such a net, the smallest that keeps the
-# slew 10% under the limit on both nets.
-set slew_limit 0.72
+# A data net with a load over 95% of sign-off's 0.8 ns at the slow corner gets a buffer beside its driver
+# that takes every load, the smallest that brings the slew 10% under the limit on both nets. Sign-off of
+# run f5 read about 1.0 ns at the loads of one long scan hop across the pairing unit.
+set slew_limit 0.8
 set buffer_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
-set slew_drivers {u_pair.slot[14].data[28]$_DFF_P_/Q}
+set clock_net_names {}
+foreach net [sta::find_all_clk_nets] { dict set clock_net_names [$net getName] 1 }
+set slew_drivers {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $clock_net_names [$net getName]] || [$net getSigType] ne "SIGNAL"} continue
+    set driver ""
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm; continue }
+        set worst [expr {max($worst, [pin_slew [sta_pin_of $iterm] slow])}]
+    }
+    if {$driver ne "" && $worst > 0.95 * $slew_limit} {
+        lappend slew_drivers "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+    }
+}
+puts "data nets with a load slew over [expr {0.95 * $slew_limit}] ns at slow: [llength $slew_drivers]"
 set count 0
 foreach driver $slew_drivers {
     set net [get_nets -of_objects [get_pins $driver]]
@@ -82,27 +112,14 @@ foreach driver $slew_drivers {
         foreach pin [concat [get_pins -of_objects [get_nets -of_objects [get_pins $driver]]] $loads] {
             set worst [expr {max($worst, [pin_slew $pin slow])}]
         }
-        if {$worst <= $slew_limit || $master eq ""} break
+        if {$worst <= 0.9 * $slew_limit || $master eq ""} break
         replace_cell $cell $master
     }
     puts [format "%s: slew %.3f to %.3f ns with %s" $driver $before_slew $worst [get_property [get_cells $cell] ref_name]]
 }
 
-# antenna
-# Sign-off of run f5 read a Metal2 ratio of 230 against 200 at this gate, which the router's own check passed.
-# A diode beside the gate protects it.
-set antenna_pins {_73407_/B1}
-set count 0
-foreach pin_name $antenna_pins {
-    set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
-    incr count
-    set diode [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_antennanp] eco_antenna_$count]
-    lassign [[$iterm getInst] getLocation] x y
-    $diode setLocation $x $y
-    $diode setPlacementStatus PLACED
-    [$diode findITerm A] connect [$iterm getNet]
-    puts "$pin_name: diode eco_antenna_$count on [[$iterm getNet] getName]"
-}
+source flow/eco_clock.tcl
+
 add_global_connection -net VDD -power -pin_pattern {^VDD$}
 add_global_connection -net VSS -ground -pin_pattern {^VSS$}
 global_connect
@@ -123,53 +140,37 @@ foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
 
-foreach net [sta::find_all_clk_nets] {
+# routing
+# The router reads back the wires of the nets that it is given routed. It rewrote about 220 trunks read
+# so, wrote them at single width once their rule was lifted, and dropped the Metal4 run from the pclk pin
+# to its first via, which left pclk open and its extraction without connections (STA-1670). A full
+# reroute of every net moved the worst setup path by 0.09 ns. So the nets that the change made or
+# altered and every trunk lose their wires and are routed again, trunks with their rule, while signal and
+# leaf nets keep theirs.
+set changed 0
+set trunks 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
     set name [$net getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [net_signature $net]} {
-        error "clock net $name changed"
-    }
+    set altered [expr {![dict exists $before $name] || [dict get $before $name] ne [net_signature $net]}]
+    set trunk [expr {[$net getNonDefaultRule] ne "NULL"}]
+    if {!$altered && !$trunk} continue
+    if {$altered} { incr changed } else { incr trunks }
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
-
-# incremental routing
-# Read back from the database, a routed trunk's double-width jogs on Metal4 and Metal5 break the trunk
-# rule's spacing to their own net in the router's eyes, and its repair rips the trunk up (run f2 opened
-# 140 clock nets so). Held as special wiring instead, the trunks routed clean, but OpenROAD 26Q2 then
-# stopped with signal 11 before writing (runs/r11_eco_stage.rst). So the trunk rule is lifted for the
-# route, which leaves the trunks' wider wires legal as they stand, and is put back afterwards. Changed
-# nets lose their wires.
-proc route_changed_nets {reference} {
-    global reports
-    set block [ord::get_db_block]
-    set changed 0
-    set trunks {}
-    foreach net [$block getNets] {
-        if {[$net isSpecial]} continue
-        set name [$net getName]
-        if {![dict exists $reference $name] || [dict get $reference $name] ne [net_signature $net]} {
-            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-            incr changed
-            continue
-        }
-        if {[$net getNonDefaultRule] ne "NULL"} {
-            lappend trunks [list $net [$net getNonDefaultRule]]
-            $net setNonDefaultRule NULL
-        }
-    }
-    puts "nets routed again: $changed new or changed; trunk rules lifted: [llength $trunks]"
-
-    detailed_route -output_drc $reports/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
-
-    foreach entry $trunks {
-        lassign $entry net rule
-        $net setNonDefaultRule $rule
-    }
-}
-
-route_changed_nets $before
-for {set pass 0} {$pass < 3 && [check_antennas]} {incr pass} {
-    set routed [signatures]
+puts "nets routed again: $changed made or altered by the change, $trunks other trunks"
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+detailed_route \
+    -output_drc $reports/5_3_eco_drc.rpt \
+    -droute_end_iter 64 \
+    -drc_report_iter_step 5 \
+    -verbose 1
+for {set pass 0} {$pass < 5 && [check_antennas]} {incr pass} {
     repair_antennas sg13g2_antennanp -ratio_margin 20
-    route_changed_nets $routed
+    detailed_route \
+        -output_drc $reports/5_3_eco_drc.rpt \
+        -droute_end_iter 64 \
+        -verbose 1
 }
 check_antennas -report_file $reports/5_3_eco_antennas.rpt
 if {![design_is_routed]} { error "design has unrouted nets" }
