@@ -19,13 +19,20 @@ foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getNa
     if {$leaf} { lappend leaves $net } elseif {[$net getNonDefaultRule] ne "NULL"} { lappend trunks $net }
 }
 
-# skew and slew: one leaf net's resistance raised a thousandfold in the slow parasitics
+# skew and slew: one leaf net of clk, the clock that the skew check measures, with its resistance raised
+# a thousandfold in the slow parasitics
 # A plain name needs no escapes to be found in the parasitics' name map.
+set clk_sinks {}
+foreach pin [all_registers -clock_pins -clock clk] { dict set clk_sinks [[sta::sta_to_db_pin $pin] getName] 1 }
 set leaf ""
 foreach net $leaves {
-    if {[regexp {^[A-Za-z0-9_]+$} [$net getName]]} { set leaf $net; break }
+    if {![regexp {^[A-Za-z0-9_]+$} [$net getName]]} continue
+    foreach iterm [$net getITerms] {
+        if {[dict exists $clk_sinks [$iterm getName]]} { set leaf $net }
+    }
+    if {$leaf ne ""} break
 }
-if {$leaf eq ""} { error "no leaf clock net with a plain name" }
+if {$leaf eq ""} { error "no leaf net of clk with a plain name" }
 set source [open $results/6_final_slow.spef]
 set spef [read $source]
 close $source
