@@ -9,12 +9,14 @@ and the port protocols are given in the specification and the interface
 specification.
 
 Figures name their run. Run f6 is the flow of commit 05cc914 in
-``build/flow``, judged by ``signoff run`` with the out folder
-``build/signoff/chirp_acq`` and by the project's own checks. The timing views
-of f6 were written by the view step of ``flow/finish.tcl`` in that flow and
-checked with ``make check-views``. Run f6 gives SIGNOFF PASS, so the block is
-signed off by ``signoff``, while three of the project's own clock checks still
-miss (Open items).
+``build/flow``. Run f6e is the delivered layout: the ECO stage on f6's routed
+database in ``build/flow/eco``, built by ``make signoff``, judged by
+``signoff run signoff/chirp_acq_eco.toml`` with the out folder
+``build/signoff/chirp_acq_eco`` and by the project's own checks. Its timing
+views were written by the view step of ``flow/finish.tcl`` in the ECO build
+and checked with ``make check-views`` there. Sign-off passes every check on
+f6e, while the clock-trunk report and the plan's macro clock lead still miss
+(Open items).
 
 Ports
 -----
@@ -93,7 +95,8 @@ and their order along each edge in ``flow/pin_order.cfg``.
      -
 
 ``apb_paddr[1:0]`` and ``apb_pwdata[31:16]`` are not read. The mean register
-clock arrival in run f6 is:
+clock arrival in run f6 is as follows. The ECO stage of f6e moved the mean
+that the port-register check reads by at most 1 ps.
 
 .. list-table::
    :header-rows: 1
@@ -143,7 +146,7 @@ Timing is signed off at the slow corner (1.08 V, 125 C) and the fast corner
 corners. Early cell delays and all net delays carry 0.95 and 1.05. The maximum
 transition is 0.8 ns on data nets and 0.4 ns on clock nets at every corner.
 The block's own clock tree gives it the following insertion delay from its
-clock pins, as written in the timing views of run f6:
+clock pins, as written in the timing views of run f6e:
 
 .. list-table::
    :header-rows: 1
@@ -152,11 +155,11 @@ clock pins, as written in the timing views of run f6:
      - slow, earliest to latest
      - fast, earliest to latest
    * - ``clk``
-     - 2.172 to 3.207 ns
-     - 0.975 to 1.402 ns
+     - 2.161 to 3.124 ns
+     - 0.972 to 1.352 ns
    * - ``pclk``
-     - 0.947 to 1.254 ns
-     - 0.424 to 0.534 ns
+     - 0.946 to 1.253 ns
+     - 0.424 to 0.535 ns
 
 Resets
 ------
@@ -179,7 +182,7 @@ Every flop is a scan flop, and the clock gates take their test enable from
 chain crosses domains. The chain order of a build is written to
 ``reports/scan_chains.txt`` of its folder.
 
-.. list-table:: Scan chains of run f6
+.. list-table:: Scan chains of runs f6 and f6e
    :header-rows: 1
 
    * - chains
@@ -210,12 +213,12 @@ chip joins them from its TopMetal2 grid. Inside the block the straps feed the
 Metal1 rails of every row through stacked vias, and Metal5 straps over each
 SRAM join its supply pins. The block draws nothing on TopMetal2.
 
-The static drop of run f6 at the power of the workload run is 1.60 mV
-(0.133%) on ``VDD`` and 1.22 mV (0.102%) on ``VSS``, with ideal supplies at
+The static drop of run f6e at the power of the workload run is 1.58 mV
+(0.132%) on ``VDD`` and 1.22 mV (0.102%) on ``VSS``, with ideal supplies at
 the TopMetal1 straps. The drops of the block and the chip add, so the chip's
 own drop to the straps must stay within the rest of the 2% limit of each rail.
 
-.. list-table:: Power of run f6, workload run, function mode, typical corner
+.. list-table:: Power of run f6e, workload run, function mode, typical corner
    :header-rows: 1
 
    * - part
@@ -250,7 +253,7 @@ of the block's Metal4 and Metal5. Its west part holds one ``VDD`` and ``VSS``
 pair of the TopMetal1 straps, which are the monitor's supply taps. Its east
 part is also free of TopMetal1, for the monitor's signal via stacks from
 TopMetal2. The floorplan stage prints the exact box as ``monitor access
-window X0 Y0 X1 Y1`` (um) in its log. In run f6 it is the box from (710.16,
+window X0 Y0 X1 Y1`` (um) in its log. In runs f6 and f6e it is the box from (710.16,
 725.21) to (770.16, 745.21) um, and the abstract leaves it open on Metal4,
 Metal5 and TopMetal1.
 
@@ -267,7 +270,7 @@ OpenROAD's ``write_timing_model`` leaves out the timing derates. The view step
 therefore times every arc of a stream, APB and scan port again on the flat
 layout with the corner's derates and parasitics, and replaces the tool's
 values. The tool's own views are not kept, so their error against the
-derated views was not measured on run f6. The view step also writes the
+derated views was not measured on runs f6 and f6e. The view step also writes the
 transition limits on every signal pin, 0.4 ns on ``clk`` and ``pclk`` and
 0.8 ns on the rest.
 
@@ -281,7 +284,7 @@ To use the views:
 - Set the cell derates of the block's instance to 1.0, early and late. The
   views hold the block's derates already, and the top's would be applied a
   second time to its clock-to-output arcs. The rising ``rpt_valid`` arc of the
-  slow view of run f6 is 4.56 ns at 10 fF, so a late derate of 1.1235 would
+  slow view of run f6 was 4.56 ns at 10 fF, so a late derate of 1.1235 would
   take 0.56 ns of slack from it.
 - Judge hold on output ports with the fast view.
 
@@ -289,8 +292,8 @@ The views leave out:
 
 - The early clock-to-output delays at the slow corner and the late ones at the
   fast corner. Each view has one table per output, late in the slow view and
-  early in the fast view. In run f6, hold on an output reads up to 0.780 ns
-  better through the slow view than flat, and setup up to 0.225 ns better
+  early in the fast view. In run f6e, hold on an output reads up to 0.795 ns
+  better through the slow view than flat, and setup up to 0.228 ns better
   through the fast view (both at ``rpt_doppler[2]``).
 - Derates on the arcs of ``rst_n`` and ``presetn``, which keep the tool's
   values. Both are asynchronous and bounded by their own maximum delay.
@@ -307,7 +310,7 @@ more than 10 ps on an input, or on the output side that the view holds, when a
 pin lacks its transition limit, or when the view's library or conditions are
 not those of its corner. ``make check-views-bad`` shows it failing on an
 edited slow view without the aging derate and on one with the data limit on
-its clock pins. On run f6 the largest differences were:
+its clock pins. On run f6e the largest differences were, as on f6:
 
 .. list-table::
    :header-rows: 1
@@ -344,11 +347,14 @@ table at 10 fF.
 Open items
 ----------
 
-Run f6 gives SIGNOFF PASS with every applicable check of ``signoff`` passing,
-so the block is signed off by sign-off. The project's own clock skew, port
-register and clock-trunk checks still miss on it, and the ECO stage and one
-mutant survivor are open. Each item stands in ``signoff/pending`` with its
-figure and cause.
+Sign-off of run f6e passes every check, so the block is signed off by
+sign-off. The project's clock-trunk report and the plan's macro clock lead
+still miss on it, the ECO stage is not incremental, and one mutant survivor
+is open. Each item stands in ``signoff/pending`` with its figure and cause.
+The flow's own extraction attaches the ``clk`` port net to the ``pclk`` port
+buffer's input, where sign-off's extraction and one in a fresh session are
+right; the net is 24 um long and the project's clock checks read its lack
+on every ``clk`` arrival alike (``runs/r13_eco_clock.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -357,26 +363,23 @@ figure and cause.
      - figure
      - limit
      - run
-   * - clk skew
-     - 0.607 ns slow, 0.385 ns typical, 0.292 ns fast
-     - 0.6 ns
-     - f6, ``make clock-skew``
-   * - port registers against the mean clock arrival
-     - 0.266 ns at the slow corner, 48 of 92 registers over, 0.163 ns typical,
-       0.126 ns fast
-     - 0.17 ns in the specification (Clock tree and scan), 0.5 ns in
-       sign-off, which is met at 0.252 ns
-     - f6, ``make port-registers``
    * - clock-trunk report
-     - 1,391 findings
+     - 1,545 findings
      - empty
-     - f6, ``make clock-trunk``
+     - f6e, ``make clock-trunk``
+   * - macro clock lead over its capture and drive flops
+     - 7 of 9 macros outside, -0.136 to 0.062 ns
+     - 0.1 to 0.3 ns in the specification (Clock tree and scan)
+     - f6e, ``make macro-lead``
    * - mutant survivor 98
      - 1 survivor, not covered by a proof
      - none
-     - f6, sign-off
+     - f6e, sign-off
    * - ECO stage
-     - 1 antenna violation left after three repairs, extraction not readable
-       (STA-1670)
-     - none
-     - f5, ``make eco``
+     - every trunk routed again, not only the altered nets
+     - only altered nets rerouted
+     - f6e, ``make eco``
+
+Closed on f6e by the ECO stage: clk skew (0.536 ns slow, 0.336 ns typical,
+0.245 ns fast against 0.6 ns; f6 0.607 ns slow) and the port registers
+(0.154 ns from the mean at slow against the plan's 0.17 ns; f6 0.266 ns).

@@ -5,20 +5,23 @@ Release 1.0 (draft)
 -------------------
 
 This is a draft of release 1.0 of ``chirp_acq``, the preamble acquisition
-engine, for chip integration. Its views are built from run f6, the flow of
-commit 05cc914 in ``build/flow``, which is the final routed database. Its
-sign-off, with the out folder ``build/signoff/chirp_acq``, gave SIGNOFF PASS,
-so the block is signed off by ``signoff``. The project's own clock skew, port
-register and clock-trunk checks still miss on it, and the release remains a
-draft. The misses are listed in the integration notes (Open items). The
-committed views in ``signoff/views`` are those of run f6, and the sign-off
-check ``rebuilt`` found them equal to the ones the run built.
+engine, for chip integration. Its views are built from run f6e, the ECO stage
+on the routed database of run f6 (the flow of commit 05cc914), in
+``build/flow/eco``, which is the final routed database. Its sign-off with
+``signoff/chirp_acq_eco.toml``, out folder ``build/signoff/chirp_acq_eco``,
+passed every check, and the recording run added its figures to
+``runs/signoff.csv``. The project's clock-trunk report and the plan's macro
+clock lead still miss on it, so the release remains a draft. The misses are
+listed in the integration notes (Open items). The committed views in
+``signoff/views`` are those of run f6e, and the sign-off check ``rebuilt``
+found them equal to the ones the run built.
 
 Deliverables
 ------------
 
-A build writes its results to ``build/flow/results`` (``RESULTS``). The sizes
-are those of run f6.
+``make signoff`` writes the delivered results to ``build/flow/eco/results``
+(``RESULTS``), and the flow's own to ``build/flow/results``. The sizes are
+those of run f6e.
 
 .. list-table::
    :header-rows: 1
@@ -26,41 +29,41 @@ are those of run f6.
    * - deliverable
      - file
      - built by
-     - size, run f6
+     - size, run f6e
    * - routed layout
      - ``RESULTS/6_final.gds``
-     - ``make gds``
-     - 66,373,702 bytes
+     - ``make eco``
+     - 66,417,426 bytes
    * - abstract
      - ``signoff/views/chirp_acq.lef``, from ``RESULTS/chirp_acq.lef``
-     - ``make lef``
-     - 51,817 bytes
+     - ``make eco``, ``make signed-views``
+     - 51,821 bytes
    * - timing view, slow corner
      - ``signoff/views/chirp_acq_slow.lib``, from
        ``RESULTS/chirp_acq_slow.lib``
-     - ``make views``, ``make update-views``
+     - ``make eco``, ``make signed-views``
      - 152,820 bytes
    * - timing view, fast corner
      - ``signoff/views/chirp_acq_fast.lib``, from
        ``RESULTS/chirp_acq_fast.lib``
-     - ``make views``, ``make update-views``
+     - ``make eco``, ``make signed-views``
      - 152,826 bytes
    * - netlist, without filler cells
      - ``RESULTS/6_final.v``
-     - ``make final``
-     - 6,867,677 bytes
+     - ``make eco``
+     - 6,867,782 bytes
    * - parasitics, slow, typical and fast
      - ``RESULTS/6_final_slow.spef``, ``6_final_typ.spef``,
        ``6_final_fast.spef``
-     - ``make final``
-     - 58,501,026, 58,511,297 and 58,537,066 bytes
+     - ``make eco``
+     - 58,539,598, 58,550,051 and 58,575,592 bytes
    * - constraints, every mode and corner
      - ``constraints/chirp_acq.sdc``
      - committed
      - 6,947 bytes
    * - constraints as the flow last read them
      - ``RESULTS/6_final.sdc``
-     - ``make final``
+     - ``make eco``
      - 143,766 bytes
    * - kit tightening
      - ``scripts/tighten_kit.tcl``, described in the run-time kit document
@@ -75,16 +78,16 @@ are those of run f6.
      - ``make pin-table``
      - 193 pins
    * - clock-trunk report
-     - ``build/flow/reports/clock_trunk.rpt``
-     - ``make clock-trunk``
-     - 1,391 findings, 173,279 bytes
+     - ``build/flow/eco/reports/clock_trunk.rpt``
+     - ``make signoff``
+     - 1,545 findings, 192,288 bytes
    * - specification, interface specification, integration notes
      - ``doc/spec.rst``, ``doc/interface.rst``, ``doc/integration.rst``
      - committed
      -
 
-``make handoff`` builds the layout, the netlist, the parasitics, the abstract
-and the timing views in one go. The committed SDC is read with
+``make eco`` builds the flow, the ECO stage, and the layout, netlist,
+parasitics, abstract and timing views of its result in one go. The committed SDC is read with
 ``SIGNOFF_MODE`` set to ``func`` or ``shift`` and ``SIGNOFF_ROLE`` set to
 ``slow``, ``typical`` or ``fast``.
 
@@ -92,13 +95,13 @@ Acceptance
 ----------
 
 The release is complete when sign-off passes with the derate and the
-transition limits applied and the clock-trunk report is empty. Run f6 meets
+transition limits applied and the clock-trunk report is empty. Run f6e meets
 the first condition. Sign-off passes, and setup and hold are met in both modes
-at every corner, with a worst slack of +0.016 ns for setup and +0.065 ns for
-hold. Its clock-trunk report has 1,391 findings, so the release is not
-complete.
+at every corner, with a worst slack of +0.012 ns for setup and +0.023 ns for
+hold. Its clock-trunk report has 1,545 findings, and 7 of 9 macros miss the
+plan's clock lead, so the release is not complete.
 
-.. list-table:: Checks of the views and the kit, run f6
+.. list-table:: Checks of the views and the kit, run f6e
    :header-rows: 1
 
    * - check
@@ -111,10 +114,12 @@ complete.
      - pass
    * - ``make check-kit-bad``
      - fails on all six planted loosenings, as it must
-   * - sign-off ``rebuilt``, committed views against those of run f6
+   * - sign-off ``rebuilt``, committed views against those of run f6e
      - the abstract and both Liberty views equal
 
-Not yet run on this release: a whole ``make signoff`` from a clean checkout
-(the sign-off and the own checks of run f6 ran on the results of its flow),
-the views' check on the typical view, and the flat timing of the block inside
-the chip.
+``make signoff`` from a clean checkout rebuilt run f6 with every recorded
+figure within 2% (commit 8facd7b, before the ECO stage joined the target).
+Not yet run on this release: the ECO stage from a clean checkout (f6e was
+built by ``make signoff`` over the existing f6 build), ``signoff run
+--release``, the views' check on the typical view, and the flat timing of the
+block inside the chip.

@@ -736,6 +736,19 @@ give the latest leaves and the highest clock slew. The runs behind these
 rules are recorded in ``runs/r10_routed_pass.rst`` and
 ``runs/r12_clock_tree.rst``.
 
+The routed tree is adjusted by the ECO stage, on the extracted parasitics of
+the routed layout. A leaf buffer whose registers arrive more than 0.55 ns
+after the earliest ``clk`` sink, or whose port registers arrive more than
+0.12 ns after the mean, is fed from another net of its own clock's buffer
+tree, within 600 um, whose measured result lies nearest the mean arrival.
+A leaf whose port registers arrive more than 0.12 ns before the mean gets the
+strongest weaker buffer that brings them to that bound, with their slew held
+to 0.2 ns. The nets that a trial alters are estimated with Metal4's own
+resistance, which lay within 0.1 ns of the extraction on twelve tree nets of
+run f6. The stage then routes every net again along its guides, because an
+incremental route rewrote untouched trunks and opened ``pclk``
+(``runs/r13_eco_clock.rst``).
+
 The 176 clock gates are ``sg13g2_slgcp_1`` cells instantiated in
 ``acq_clock_gate``, with their test enable on ``scan_en``. The platform lists
 the cell as not to be used, which only keeps synthesis from inferring it.
