@@ -54,7 +54,6 @@ proc sta_pin_of {iterm} {
     return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
 
-# An estimate alone leaves the delays as they were, so they are invalidated after it.
 proc update_nets {nets} {
     foreach net [lsort -unique $nets] {
         if {$net eq "NULL"} continue
