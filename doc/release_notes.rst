@@ -119,7 +119,6 @@ plan's clock lead, so the release is not complete.
 
 ``make signoff`` from a clean checkout rebuilt run f6 with every recorded
 figure within 2% (commit 8facd7b, before the ECO stage joined the target).
-Not yet run on this release: the ECO stage from a clean checkout (f6e was
-built by ``make signoff`` over the existing f6 build), ``signoff run
---release``, the views' check on the typical view, and the flat timing of the
+``make eco`` from a clean checkout over that build rebuilt f6e byte for byte.
+Not yet run on this release: ``signoff run --release``, the views' check on the typical view, and the flat timing of the
 block inside the chip.

@@ -125,9 +125,17 @@ minutes, its route 7 of them::
      - logic, ports, pins, pin order and outline kept; 1 cell added, 8
        resized, 0 moved, 687 nets rerouted
 
-Sign-off of f6e with ``signoff/chirp_acq_eco.toml`` passed every check but
-``record``, which needs a recorded row for the new configuration; the
-recording run is the next section. The hold slack fell because the late
+Sign-off of f6e with ``signoff/chirp_acq_eco.toml`` in ``make signoff``
+passed every check but ``record``, which needs a recorded row for a new
+configuration. The recording run on the same results (out folder
+``build/signoff/chirp_acq_eco_record``) then read::
+
+    PASS  frozen       5 of 5 items passed, 280 s
+    PASS  drc          3 of 3 items passed, 1781 s
+    PASS  goals        12 of 12 items passed, 0 s
+    SIGNOFF PASS chirp_acq_eco: 31 passed; not applicable: levels, faults, record
+
+and its figures are in ``runs/signoff.csv``. The hold slack fell because the late
 leaves that were fed anew now launch up to 0.34 ns earlier into the
 accumulator macros. The clock-trunk report grew, since every trunk was routed
 again with the same pin access.
@@ -136,6 +144,14 @@ The planted-fault test of the skew check had raised the resistance of a
 ``pclk`` leaf, which the check of ``clk`` does not see; on f6 it failed only
 because f6 missed the limit by itself. It now raises a ``clk`` leaf and
 fails as it must on f6e.
+
+From a clean checkout
+---------------------
+
+``make eco`` on a clean clone of commit 9db4a72, over the f6 build that the
+clean checkout of 8facd7b had made, wrote the same layout, netlist, abstract
+and timing views as f6e, byte for byte, and parasitics that differ only in
+their date line.
 
 Other findings
 --------------
