@@ -119,6 +119,8 @@ plan's clock lead, so the release is not complete.
 
 ``make signoff`` from a clean checkout rebuilt run f6 with every recorded
 figure within 2% (commit 8facd7b, before the ECO stage joined the target).
-``make eco`` from a clean checkout over that build rebuilt f6e byte for byte.
+``make eco`` from a clean checkout over that build rebuilt f6e byte for byte,
+and ``make signoff`` there read SIGNOFF PASS with every recorded figure
+within 2%.
 Not yet run on this release: ``signoff run --release``, the views' check on the typical view, and the flat timing of the
 block inside the chip.

@@ -151,7 +151,14 @@ From a clean checkout
 ``make eco`` on a clean clone of commit 9db4a72, over the f6 build that the
 clean checkout of 8facd7b had made, wrote the same layout, netlist, abstract
 and timing views as f6e, byte for byte, and parasitics that differ only in
-their date line.
+their date line. ``make signoff`` on the same clone, pulled to commit
+33df669 with f6e's recorded row, then ran every own check and sign-off::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS chirp_acq_eco: 31 passed; not applicable: lock, levels, faults
+
+The target failed only on the clock-trunk report and the macro lead, as on
+this build.
 
 Other findings
 --------------
