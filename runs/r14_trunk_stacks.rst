@@ -128,11 +128,46 @@ the estimate read::
 
     clk at slow, after the macro feeds: skew 0.563 ns over 5471 sinks, port registers within 0.157 ns of the mean 2.902 ns
 
+Full runs of the stage
+----------------------
+
+The stage was then run on f6 from its start, with the macro step above and
+the three routing passes. Its numbers, read from the router's log:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - nets
+     - router violations by iteration
+   * - trunks alone, Metal4 lowest
+     - 953 trunks
+     - 1,931, 13, 4, 1, 1, 0
+   * - signal nets around the held trunks
+     - 7,800 signal nets (8,495 nets beside trunk pins in all)
+     - 22,609, 4,512, 3,524, 736, then 661 in each of nine more
+   * - leaves
+     - 747 leaf nets
+     - stopped, see below
+
+The first run did its second pass in the session of the first; that pass
+took 19 minutes for 30% of its first iteration and was stopped. In a session
+of its own the pass ran as on the copies, and the 661 left were the trunks'
+read-back violations. Limited to Metal2 and Metal3, the leaf pass stopped at
+once with DRT-0415 (``Net clk already has routes``), since the trunks' wires
+lie above that range. With the signal layer range it read 4,449, 2,156,
+2,120 and 1,834 violations after its first four iterations, at 3.5 minutes
+an iteration, and was stopped for the session's time. No routed database,
+sign-off or trunk report of the whole stage exists.
+
 State at this commit
 --------------------
 
-The stage with these passes and the macro step has not yet run to the end
-on f6, so the delivered layout is still f6e and its two misses stand in
-``signoff/pending``. The first full run of the stage reached the second
-routing pass and was stopped there, because that pass ran in the session of
-the first, as described above.
+The delivered layout is still f6e, and its trunk and macro-lead misses
+stand in ``signoff/pending``. The stage's scripts were kept out of the
+build that ``make signoff`` runs. Open for the next attempt: the leaf pass
+fights the leaves beside trunk pins, which the signal pass did not route
+(their guides were held), so those leaves should be routed with the signal
+nets and only the leaves that must leave Metal4 and Metal5 kept for the last
+pass; the trunks' read-back violations cost each later pass its full
+iteration count.

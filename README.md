@@ -8,7 +8,7 @@ The specification is `doc/spec.rst` with `doc/interface.rst`; the integration no
 
 ## Status
 
-The delivered layout is run f6e: the flow of run f6 (commit 05cc914) and the ECO stage of this commit on its routed database, built by `make signoff`. **`signoff run signoff/chirp_acq_eco.toml --record` gives SIGNOFF PASS on f6e** (31 checks, out folder `build/signoff/chirp_acq_eco_record`, recorded in `runs/signoff.csv`): setup, hold, slew, capacitance and fanout in both modes at the slow, typical and fast corners, DRC, LVS, antennas, IR drop, equivalence, crossings, the frozen logic, ports and pins of f6, the bench on RTL and netlists, coverage and mutants. The ECO stage brought clk skew from 0.607 to 0.536 ns and the port registers from 0.266 to 0.154 ns of the mean at the slow corner, so both own checks now pass. Two own checks still miss, so release 1.0 is not declared: the clock-trunk report has 1,545 findings (trunk wires on Metal2 and Metal3 at buffer pins), and 7 of 9 macros lie outside the plan's clock lead of 0.1 to 0.3 ns over their flops. `signoff/pending` lists each open item with its figure and cause. The RTL and the outline (2,205.63 x 1,470.42 um) are frozen.
+The delivered layout is run f6e: the flow of run f6 (commit 05cc914) and the ECO stage of this commit on its routed database, built by `make signoff`. **`signoff run signoff/chirp_acq_eco.toml --record` gives SIGNOFF PASS on f6e** (31 checks, out folder `build/signoff/chirp_acq_eco_record`, recorded in `runs/signoff.csv`): setup, hold, slew, capacitance and fanout in both modes at the slow, typical and fast corners, DRC, LVS, antennas, IR drop, equivalence, crossings, the frozen logic, ports and pins of f6, the bench on RTL and netlists, coverage and mutants. The ECO stage brought clk skew from 0.607 to 0.536 ns and the port registers from 0.266 to 0.154 ns of the mean at the slow corner, so both own checks now pass. Two own checks still miss, so release 1.0 is not declared: the clock-trunk report has 1,545 findings (trunk wires on Metal2 and Metal3 at buffer pins), and 7 of 9 macros lie outside the plan's clock lead of 0.1 to 0.3 ns over their flops. A trunk pass routed alone with Metal4 as its lowest layer left no trunk wire on Metal2 or Metal3, and a macro feed step brought all nine macro leads into the window on estimates, but the ECO stage carrying both did not finish routing in its full run and is not part of the build (`runs/r14_trunk_stacks.rst`). `signoff/pending` lists each open item with its figure and cause. The RTL and the outline (2,205.63 x 1,470.42 um) are frozen.
 
 `make signoff` on a clean checkout of commit 8facd7b, whose flow is f6's, rebuilt f6 exactly and its sign-off found every recorded figure within 2% (`runs/r12_clock_tree.rst`). `make eco` on a clean checkout of commit 9db4a72 over that build rebuilt f6e byte for byte, and `make signoff` on the same clone at commit 33df669 read SIGNOFF PASS for `chirp_acq_eco` with `record` 18 of 18 within 2%, and every own check passing but the clock-trunk report and the macro lead (`runs/r13_eco_clock.rst`).
 
