@@ -160,14 +160,49 @@ lie above that range. With the signal layer range it read 4,449, 2,156,
 an iteration, and was stopped for the session's time. No routed database,
 sign-off or trunk report of the whole stage exists.
 
+Second full run
+---------------
+
+A second run routed the leaves beside trunk pins with the signal nets
+(8,497 signal and leaf nets), kept only the 50 leaves that the stage alters
+or that had wires on Metal4 or Metal5 for the last pass, and stopped the
+later passes earlier (five iterations for the signal pass, three for the
+leaf pass). Its router counts and the trunk report on its intermediate
+databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - after
+     - router violations by iteration
+     - trunk report
+   * - trunk pass
+     - 1,931, 13, 4, 1, 1, 0 (as before)
+     - not read
+   * - signal pass
+     - 24,598, 4,846, 3,805, 756, 672, 661
+     - 99 findings: no trunk wire on Metal2 or Metal3, 26 leaf wires on Metal4, 23 trunk wires nearer than double spacing to other nets on Metal4 and Metal5, 50 leaves not yet routed
+   * - leaf pass
+     - 1,319, 855, 843, 774
+     - 127 findings: 104 leaf wires on Metal4 and Metal5, the same 23 spacing findings
+
+The leaf pass ended with 671 spacing violations, 102 shorts and one
+minimum-area violation in the router's count, so its database is not
+clean; the other nets, held without guides, could not give way to the
+leaves. The trunk wires' double spacing is kept only where the router routes
+the trunk itself, which the 23 spacing findings show. The run's antenna pass
+and the finishing steps had not run when the session's time ran out, so
+there is no extraction, sign-off or macro-lead figure of it.
+
 State at this commit
 --------------------
 
 The delivered layout is still f6e, and its trunk and macro-lead misses
 stand in ``signoff/pending``. The stage's scripts were kept out of the
-build that ``make signoff`` runs. Open for the next attempt: the leaf pass
-fights the leaves beside trunk pins, which the signal pass did not route
-(their guides were held), so those leaves should be routed with the signal
-nets and only the leaves that must leave Metal4 and Metal5 kept for the last
-pass; the trunks' read-back violations cost each later pass its full
-iteration count.
+build that ``make signoff`` runs. Open for the next attempt: the leaves
+must be routed with guides on every net but the trunks, so that the router
+can move signal wires for them, and the signal nets must keep double
+spacing from the trunks (for example by routing them with the trunks'
+guides in place once the trunks are fixed, or by blockages beside the
+trunk wires); the trunks' read-back violations cost each later pass its
+full iteration count.
