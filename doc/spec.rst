@@ -743,11 +743,35 @@ after the earliest ``clk`` sink, or whose port registers arrive more than
 tree, within 600 um, whose measured result lies nearest the mean arrival.
 A leaf whose port registers arrive more than 0.12 ns before the mean gets the
 strongest weaker buffer that brings them to that bound, with their slew held
-to 0.2 ns. The nets that a trial alters are estimated with Metal4's own
+to 0.2 ns. A macro whose clock pin leads its capture and drive flops by less
+than 0.1 ns or more than 0.3 ns gets the feed, within 900 um, and the
+buffer or delay cell (``sg13g2_buf_2`` to ``sg13g2_buf_8``,
+``sg13g2_dlygate4sd1_1`` or ``sg13g2_dlygate4sd2_1``) whose measured lead
+lies nearest 0.2 ns within 0.12 ns to 0.28 ns. No such choice may take the
+pin earlier than 0.57 ns before the latest ``clk`` sink, move the port
+registers further from the mean, or take the macro's setup or hold slack
+under 0.02 ns. The nets that a trial alters are estimated with Metal4's own
 resistance, which lay within 0.1 ns of the extraction on twelve tree nets of
-run f6. The stage then routes every net again along its guides, because an
-incremental route rewrote untouched trunks and opened ``pclk``
-(``runs/r13_eco_clock.rst``).
+run f6.
+
+The stage routes in five passes, each in an OpenROAD session of its own,
+since a second routing call in one session ran about twelve times slower.
+The trunks go first and alone, with Metal4 as the lowest routing layer, so
+the router reaches each trunk pin by a stack of vias from Metal1 to Metal4.
+Routed among the other nets, trunks joined nearby pins on Metal2 and Metal3
+and reached pins by short jogs round their neighbours' wires. The signal
+nets with metal within 0.6 um of a trunk pin lose their wires beforehand.
+They are routed second, around the trunks, whose guides are taken away so
+that the router keeps their wires, together with the leaves that the stage
+alters and the leaves with wires on Metal4 or Metal5, whose guides are moved
+down to Metal2 and Metal3. Every other net keeps its guides there, so the
+router can move its wires for them. The third pass adds antenna diodes and
+routes the trunks that got one alone, as in the first; the fourth routes the
+other nets that got one. The last routes the trunks from the ``clk`` and
+``pclk`` ports again, alone, since a later pass that read the ``pclk`` trunk
+back dropped the Metal4 run from its pin. Every trunk is routed
+again, because an incremental route rewrote untouched trunks and opened
+``pclk`` (``runs/r13_eco_clock.rst``, ``runs/r14_trunk_stacks.rst``).
 
 The 176 clock gates are ``sg13g2_slgcp_1`` cells instantiated in
 ``acq_clock_gate``, with their test enable on ``scan_en``. The platform lists

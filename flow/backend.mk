@@ -7,7 +7,9 @@ $(eval $(call stamp_rule,cts,flow/cts.tcl flow/clock_tree.tcl))
 $(eval $(call stamp_rule,repair,flow/repair.tcl))
 $(eval $(call stamp_rule,route,flow/route.tcl))
 $(eval $(call stamp_rule,finish,flow/finish.tcl))
-$(eval $(call stamp_rule,eco,flow/eco.tcl flow/eco_clock.tcl))
+$(eval $(call stamp_rule,eco,flow/eco.tcl flow/eco_clock.tcl flow/eco_guides.tcl))
+$(eval $(call stamp_rule,eco_route,flow/eco_route.tcl flow/eco_guides.tcl))
+$(eval $(call stamp_rule,eco_port,flow/eco_port.tcl flow/eco_guides.tcl))
 BACKEND = $(STAMPS)/backend.sum $(COMMON)
 SRAMS = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -83,11 +85,28 @@ handoff: gds final views lef
 
 # ECO on the routed database, into a build of its own
 # Its result stands in for the routed database there, and the hand-off views follow from it as usual.
-$(ECO_RESULTS)/5_2_detail_route.odb: $(FINAL) $(STAMPS)/eco.sum $(BACKEND)
+# Each pass saves its database, so a change to a later pass's script starts from the pass before it.
+$(ECO_RESULTS)/5_3_eco_trunks.odb: $(FINAL) $(STAMPS)/eco.sum $(BACKEND)
 	mkdir -p $(ECO_BUILD)/logs $(ECO_RESULTS)
 	cp $(RESULTS)/1_synth.v $(ECO_RESULTS)/1_synth.v
 	FROZEN_BUILD=$(BUILD) FLOW_BUILD=$(ECO_BUILD) openroad -exit -no_init -threads $(THREADS) flow/eco.tcl \
 		2>&1 | tee $(ECO_BUILD)/logs/5_3_eco.log
+
+$(ECO_RESULTS)/5_3_eco_signal.odb: $(ECO_RESULTS)/5_3_eco_trunks.odb $(STAMPS)/eco_route.sum $(BACKEND)
+	ECO_ROUTE_PASS=signal FLOW_BUILD=$(ECO_BUILD) openroad -exit -no_init -threads $(THREADS) flow/eco_route.tcl \
+		2>&1 | tee $(ECO_BUILD)/logs/5_3_eco_signal.log
+
+$(ECO_RESULTS)/5_3_eco_antenna.odb: $(ECO_RESULTS)/5_3_eco_signal.odb $(STAMPS)/eco_route.sum $(BACKEND)
+	ECO_ROUTE_PASS=antenna FLOW_BUILD=$(ECO_BUILD) openroad -exit -no_init -threads $(THREADS) flow/eco_route.tcl \
+		2>&1 | tee $(ECO_BUILD)/logs/5_3_eco_antenna.log
+
+$(ECO_RESULTS)/5_3_eco_diode.odb: $(ECO_RESULTS)/5_3_eco_antenna.odb $(STAMPS)/eco_route.sum $(BACKEND)
+	ECO_ROUTE_PASS=diode FLOW_BUILD=$(ECO_BUILD) openroad -exit -no_init -threads $(THREADS) flow/eco_route.tcl \
+		2>&1 | tee $(ECO_BUILD)/logs/5_3_eco_diode.log
+
+$(ECO_RESULTS)/5_2_detail_route.odb: $(ECO_RESULTS)/5_3_eco_diode.odb $(STAMPS)/eco_port.sum $(BACKEND)
+	FLOW_BUILD=$(ECO_BUILD) openroad -exit -no_init -threads $(THREADS) flow/eco_port.tcl \
+		2>&1 | tee $(ECO_BUILD)/logs/5_3_eco_port.log
 
 # The kit is the flow build's, so the ECO build must not remake it from stamps of its own.
 eco: $(ECO_RESULTS)/5_2_detail_route.odb

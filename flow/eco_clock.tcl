@@ -306,3 +306,223 @@ lassign [register_slacks $changed_registers] setup_after hold_after
 puts "paths at the [llength $changed_registers] registers of the changed leaves: setup at slow $setup_before to $setup_after ns, hold at fast $hold_before to $hold_after ns"
 
 lassign [clock_report "after the change"] skew_after port_after
+
+# macro clock lead
+# The plan leads each macro's clock pin by 0.1 to 0.3 ns over its own capture and drive flops, found as
+# the macro-lead check finds them. Run f6e read 7 of 9 macros outside that window at the slow corner,
+# since the tree step chose their feeds on placement estimates. A macro outside it gets the feed from its
+# clock's buffer tree and the buffer or delay cell whose measured lead lies nearest 0.2 ns within 0.12
+# to 0.28 ns. No choice may take the pin earlier than the latest clk sink less 0.57 ns, raise the skew
+# over 0.57 ns or the port registers' distance from the mean by more than 5 ps, or lower the worst setup
+# or hold slack at the macro under the lesser of its value before and 0.02 ns. The new load also slows
+# the other branches of the feed, so each choice is judged on the whole clock.
+set lead_low 0.12
+set lead_high 0.28
+set lead_target 0.2
+set macro_skew_target 0.57
+set macro_feed_distance 900
+set macro_trials 12
+set macro_masters {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
+
+proc has_clock_pin {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] eq "CLK"} { return 1 }
+    }
+    return 0
+}
+proc macro_capturing {net depth} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[has_clock_pin $inst]} {
+            lappend found $inst
+        } elseif {$depth > 0 && [is_buffer $inst] && [output_of $inst] ne "NULL"} {
+            lappend found {*}[macro_capturing [output_of $inst] [expr {$depth - 1}]]
+        }
+    }
+    return $found
+}
+proc macro_launching {net depth} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[has_clock_pin $inst]} { return [list $inst] }
+        if {$depth == 0 || [[$inst getMaster] isBlock]} { return {} }
+        set found {}
+        foreach input [$inst getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                lappend found {*}[macro_launching [$input getNet] [expr {$depth - 1}]]
+            }
+        }
+        return $found
+    }
+    return {}
+}
+proc macro_flop_clocks {macro} {
+    set flops {}
+    foreach iterm [$macro getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        if {[$iterm isOutputSignal]} {
+            lappend flops {*}[macro_capturing $net 4]
+        } elseif {[$iterm isInputSignal]} {
+            lappend flops {*}[macro_launching $net 3]
+        }
+    }
+    set pins {}
+    foreach flop [lsort -unique $flops] { lappend pins [$flop findITerm CLK] }
+    return $pins
+}
+proc macro_clock_pin {macro} {
+    foreach iterm [$macro getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { return $iterm }
+    }
+    error "no clock pin found on macro [$macro getName]"
+}
+
+# worst setup at slow and hold at fast of the paths into and out of a macro
+proc macro_slacks {macro clock_pin} {
+    set data_pins {}
+    foreach iterm [$macro getITerms] {
+        if {[$iterm isInputSignal] && $iterm ne $clock_pin && [$iterm getNet] ne "NULL" \
+            && [[$iterm getNet] getSigType] ni {POWER GROUND}} { lappend data_pins [sta_pin $iterm] }
+    }
+    set lines {}
+    foreach {side corner} {max slow min fast} {
+        set worst ""
+        foreach {option pins} [list -from [list [sta_pin $clock_pin]] -to $data_pins] {
+            foreach path_end [find_timing_paths $option $pins -path_delay $side -corner $corner -group_path_count 1] {
+                set slack [$path_end slack]
+                if {$worst eq "" || $slack < $worst} { set worst $slack }
+            }
+        }
+        lappend lines [expr {$worst eq "" ? 1.0 : $worst * 1e9}]
+    }
+    return $lines
+}
+
+proc macro_lead {macro} {
+    global lead_low lead_high lead_target macro_skew_target macro_masters max_fanout macro_feed_distance \
+        sink_slew_limit tree_slew_limit macro_trials wire_delay_per_um
+    set clock_pin [macro_clock_pin $macro]
+    set flop_pins [macro_flop_clocks $macro]
+    set flop_mean [mean_arrival $flop_pins $::eco_corner]
+    set arrival [clock_arrival [sta_pin $clock_pin] $::eco_corner]
+    set lead [expr {$flop_mean - $arrival}]
+    if {$lead >= $lead_low - 0.02 && $lead <= $lead_high + 0.02} {
+        puts [format "%s: lead %.3f ns, left as it is" [$macro getName] $lead]
+        return
+    }
+    set leaf [[driver_of [$clock_pin getNet]] getInst]
+    if {![is_buffer $leaf]} {
+        puts "[$macro getName]: its clock driver is no buffer, left as it is"
+        return
+    }
+    set input [buffer_input $leaf]
+    set current [$input getNet]
+    set master [[$leaf getMaster] getName]
+    set output [output_of $leaf]
+    lassign [$input getAvgXY] - x y
+    set own_delay [expr {$arrival - [clock_arrival [sta_pin $input] $::eco_corner]}]
+    lassign [clock_report "before [$macro getName]"] skew_before port_before
+    set latest [tcl::mathfunc::max {*}[dict values [clk_arrivals]]]
+    set earliest_allowed [expr {$latest - $macro_skew_target}]
+    set target [expr {min($lead_target, $flop_mean - $earliest_allowed - 0.015)}]
+    lassign [macro_slacks $macro $clock_pin] setup_before hold_before
+
+    # candidates ranked by their predicted lead
+    set candidates {}
+    foreach net [buffer_tree [tree_root $current]] {
+        if {$net eq $output || [drives_sinks $net]} continue
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} { incr loads }
+        }
+        if {$loads >= $max_fanout && $net ne $current} continue
+        set distance ""
+        set nearest ""
+        foreach iterm [$net getITerms] {
+            if {$iterm eq $input} continue
+            lassign [$iterm getAvgXY] - load_x load_y
+            set gap [expr {abs($load_x - $x) + abs($load_y - $y)}]
+            if {$distance eq "" || $gap < $distance} {
+                set distance $gap
+                set nearest $iterm
+            }
+        }
+        if {$nearest eq ""} continue
+        set microns [ord::dbu_to_microns $distance]
+        if {$microns > $macro_feed_distance} continue
+        set feed_arrival [clock_arrival [sta_pin $nearest] $::eco_corner]
+        if {$feed_arrival eq ""} continue
+        set predicted [expr {$flop_mean - ($feed_arrival + $own_delay + $wire_delay_per_um * $microns)}]
+        lappend candidates [list $net [expr {abs($predicted - $target)}] $microns]
+    }
+    set candidates [lrange [lsort -real -index 1 $candidates] 0 [expr {$macro_trials - 1}]]
+
+    # each feed measured with cells from the fastest to the slowest, until the lead falls under the window
+    set best ""
+    foreach entry $candidates {
+        lassign $entry net - microns
+        foreach size $macro_masters {
+            if {$net ne $current} {
+                $input disconnect
+                $input connect $net
+            }
+            $leaf swapMaster [[ord::get_db] findMaster $size]
+            update_nets [list $current $net $output]
+            set pin_arrival [clock_arrival [sta_pin $clock_pin] $::eco_corner]
+            set new_lead [expr {[mean_arrival $flop_pins $::eco_corner] - $pin_arrival}]
+            set reason ""
+            if {[worst_slew [list $clock_pin]] > $sink_slew_limit || [worst_slew [list $input]] > $tree_slew_limit} {
+                set reason "slew over the limit"
+            } elseif {$new_lead < $lead_low || $new_lead > $lead_high} {
+                set reason "outside the window"
+            } elseif {$pin_arrival < $earliest_allowed} {
+                set reason "earlier than [format %.3f $earliest_allowed] ns"
+            } else {
+                lassign [macro_slacks $macro $clock_pin] setup hold
+                if {$setup < min($setup_before, 0.02) || $hold < min($hold_before, 0.02)} {
+                    set reason [format "setup %.3f, hold %.3f ns" $setup $hold]
+                } else {
+                    lassign [clock_report "with [$macro getName] on [$net getName]"] skew port
+                    if {$skew > $macro_skew_target || $port > $port_before + 0.005} {
+                        set reason [format "skew %.3f, port registers %.3f ns" $skew $port]
+                    }
+                }
+            }
+            puts [format "  %s on %s (%.0f um) as %s: lead %.3f ns, pin at %.3f ns%s" [$macro getName] [$net getName] \
+                $microns $size $new_lead $pin_arrival [expr {$reason eq "" ? [format ", setup %.3f, hold %.3f ns" $setup $hold] : ", $reason"}]]
+            if {$reason eq ""} {
+                set score [expr {abs($new_lead - $target) + max(0.0, 0.05 - min($setup, $hold))}]
+                if {$best eq "" || $score < [lindex $best 2]} { set best [list $net $size $score $new_lead] }
+            }
+            if {$net ne $current} {
+                $input disconnect
+                $input connect $current
+            }
+            $leaf swapMaster [[ord::get_db] findMaster $master]
+            update_nets [list $current $net $output]
+            if {$new_lead < $lead_low} break
+        }
+    }
+    if {$best eq ""} {
+        puts [format "%s: lead %.3f ns, no feed fits" [$macro getName] $lead]
+        return
+    }
+    lassign $best net size - new_lead
+    if {$net ne $current} {
+        $input disconnect
+        $input connect $net
+    }
+    $leaf swapMaster [[ord::get_db] findMaster $size]
+    update_nets [list $current $net $output]
+    puts [format "%s: fed from %s as %s, lead %.3f to %.3f ns" [$macro getName] [$net getName] $size $lead $new_lead]
+}
+
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { macro_lead $inst }
+}
+lassign [clock_report "after the macro feeds"] skew_after port_after

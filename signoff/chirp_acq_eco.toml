@@ -1,18 +1,22 @@
 include = "signoff/chirp_acq.toml"
 
 # The ECO stage on the routed database of the flow, judged with -D results=build/flow/eco/results. It
-# refeeds and resizes clock leaf buffers, buffers data nets near the slew limit, adds antenna diodes and
-# routes its nets and the trunks again. Logic, ports, pins and outline stay as the flow built them.
+# refeeds and resizes clock leaf and macro clock buffers, buffers data nets near the slew limit, adds
+# antenna diodes, and routes its nets, the trunks and the signal nets beside trunk pins again. Logic,
+# ports, pins and outline stay as the flow built them.
 [frozen]
 start = "build/flow/results/6_final.odb"
 keep = ["logic", "ports", "pins", "pin_order", "outline"]
-reason = "the ECO changes only clock leaf feeds, buffer sizes, slew buffers and diodes on the routed layout"
+reason = "the ECO changes only clock leaf and macro clock feeds, buffer sizes, slew buffers and diodes on the routed layout"
 
-# The stage adds few cells and removes none. Every one of the 953 trunks is routed again by design, and
-# the signal and leaf nets that it did not alter keep their wires.
+# The stage adds few cells and removes none: slew buffers, and antenna diodes, of which the trunks' via
+# stacks need more than a trunk routed among the other nets (26 diodes and one slew buffer in a run of
+# the stage on f6). Every one of the 953 trunks is routed again by design, and so are the signal nets
+# with metal within 0.6 um of a trunk pin (8,525 on run f6e), which make room for the trunks' via stacks.
+# The other nets that it did not alter keep their wires.
 [[goal]]
 figure = "cells_added"
-max = 20
+max = 40
 
 [[goal]]
 figure = "cells_removed"
@@ -20,4 +24,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1050
+max = 10500
