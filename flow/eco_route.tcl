@@ -124,22 +124,29 @@ if {$pass eq "signal"} {
     restore_guides $trunk_guides
     save_stage 5_3_eco_antenna.odb
 
+    # The layout is extracted for the next pass's setup repair, as in the final step, once it is saved:
+    # the extraction reorders the wires of the nets on macro pins, and the router of a later call in the
+    # same session stopped on them (DRT-1010, non-orthogonal wires on Metal2). The nets that got a diode
+    # lack only the diode's branch.
+    set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+    define_process_corner -ext_model_index 0 typ
+    extract_parasitics -ext_model_file $rules
+    write_spef $results/5_3_eco_antenna_typ.spef
+    adjust_rc -cc_factor 1.12 -gndc_factor 1.12
+    write_spef $results/5_3_eco_antenna_slow.spef
+
 } else {
     # setup repair on the routed layout
     # Sign-off of a run of the stage on f6 read -0.009 ns of setup at the slow corner, on one path across
     # the combiner through fourteen wire buffers, once the signal nets round the trunks had been routed
-    # again. The layout is extracted here as in the final step (the nets that got a diode lack only the
-    # diode's branch), cells on paths within 0.03 ns of failing at the slow corner are sized, and their
-    # nets lose their wires and are routed with the nets that got a diode. No cell is added.
-    set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-    define_process_corner -ext_model_index 0 typ
-    extract_parasitics -ext_model_file $rules
-    write_spef $results/5_3_eco_diode_typ.spef
-    adjust_rc -cc_factor 1.12 -gndc_factor 1.12
-    write_spef $results/5_3_eco_diode_slow.spef
+    # again. On the previous pass's extraction, cells on paths within 0.03 ns of failing at the slow
+    # corner are sized, and their nets lose their wires and are routed with the nets that got a diode.
+    # No cell is added. Setup read here is about 0.12 ns more pessimistic than sign-off's: -0.131 ns on a
+    # run's layout before sizing, where sign-off read -0.009 ns on one that differed from it only in the
+    # routes to two trunks' diodes.
     estimate_parasitics -placement
-    read_spef -corner slow $results/5_3_eco_diode_slow.spef
-    read_spef -corner fast $results/5_3_eco_diode_typ.spef
+    read_spef -corner slow $results/5_3_eco_antenna_slow.spef
+    read_spef -corner fast $results/5_3_eco_antenna_typ.spef
     est::set_parasitics_src placement
     report_stage 5_3_eco_diode_before
     set masters {}
