@@ -9,6 +9,7 @@ $(eval $(call stamp_rule,route,flow/route.tcl))
 $(eval $(call stamp_rule,finish,flow/finish.tcl))
 $(eval $(call stamp_rule,eco,flow/eco.tcl flow/eco_clock.tcl flow/eco_guides.tcl))
 $(eval $(call stamp_rule,eco_route,flow/eco_route.tcl flow/eco_guides.tcl))
+$(eval $(call stamp_rule,eco_trim,flow/eco_trim.tcl))
 $(eval $(call stamp_rule,eco_port,flow/eco_port.tcl flow/eco_guides.tcl))
 BACKEND = $(STAMPS)/backend.sum $(COMMON)
 SRAMS = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')
@@ -100,7 +101,8 @@ $(ECO_RESULTS)/5_3_eco_antenna.odb: $(ECO_RESULTS)/5_3_eco_signal.odb $(STAMPS)/
 	ECO_ROUTE_PASS=antenna FLOW_BUILD=$(ECO_BUILD) openroad -exit -no_init -threads $(THREADS) flow/eco_route.tcl \
 		2>&1 | tee $(ECO_BUILD)/logs/5_3_eco_antenna.log
 
-$(ECO_RESULTS)/5_3_eco_diode.odb: $(ECO_RESULTS)/5_3_eco_antenna.odb $(STAMPS)/eco_route.sum $(BACKEND)
+$(ECO_RESULTS)/5_3_eco_diode.odb: $(ECO_RESULTS)/5_3_eco_antenna.odb $(STAMPS)/eco_route.sum $(STAMPS)/eco_trim.sum \
+		$(BACKEND)
 	ECO_ROUTE_PASS=diode FLOW_BUILD=$(ECO_BUILD) openroad -exit -no_init -threads $(THREADS) flow/eco_route.tcl \
 		2>&1 | tee $(ECO_BUILD)/logs/5_3_eco_diode.log
 

@@ -3,7 +3,8 @@
 # the stage on f6: the run was there after the trunk pass and gone after the signal pass), which leaves
 # pclk open, as it did in an incremental route before (runs/r13_eco_clock.rst). So the trunks that
 # start at a port lose their wires once every other net is routed, and are routed again alone, with
-# Metal4 as the lowest routing layer, in a session of their own that no later pass reads back.
+# Metal4 as the lowest routing layer, in a session of their own that no later pass reads back, with the
+# trunks that the diode pass left without wires.
 set threads [thread_count]
 source flow/common.tcl
 source flow/backend.tcl
@@ -17,13 +18,13 @@ set port_trunks {}
 set others {}
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
-    if {[$net getNonDefaultRule] ne "NULL" && [llength [$net getBTerms]] > 0} {
+    if {[$net getNonDefaultRule] ne "NULL" && ([llength [$net getBTerms]] > 0 || [$net getWire] eq "NULL")} {
         lappend port_trunks $net
     } else {
         lappend others $net
     }
 }
-puts "trunks from ports, routed again: [join [lmap net $port_trunks {$net getName}] { }]"
+puts "trunks from ports and trunks without wires, routed again: [join [lmap net $port_trunks {$net getName}] { }]"
 if {[llength $port_trunks] == 0} { error "no trunk from a clock port found" }
 foreach net $port_trunks {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }

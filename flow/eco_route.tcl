@@ -18,6 +18,42 @@ set tech [ord::get_db_tech]
 set trunk_nets {}
 foreach name $trunk_names { lappend trunk_nets [$block findNet $name] }
 set trunk_guides [hold_guides $trunk_nets]
+source scripts/geometry.tcl
+
+# Signal nets with metal on Metal2 to Metal4 within 0.6 um of the given pins lose their wires, so that a
+# trunk reaches the pins by via stacks, as round the trunk pins in the trunk pass. Nets on ports keep
+# theirs. Returns their names.
+proc clear_beside {iterms} {
+    set margin [ord::microns_to_dbu 0.6]
+    set boxes {}
+    foreach iterm [lsort -unique $iterms] {
+        set box [$iterm getBBox]
+        lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+            [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    }
+    set cleared {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getNonDefaultRule] ne "NULL" || [$net getWire] eq "NULL"
+            || [llength [$net getBTerms]] > 0} continue
+        set hit 0
+        foreach shape [net_shapes $net] {
+            set entries [expr {[lindex $shape 0] eq "via" ? [lindex $shape 4] : [list [lrange $shape 1 2]]}]
+            foreach entry $entries {
+                lassign $entry layer box
+                if {$layer ni {Metal2 Metal3 Metal4}} continue
+                foreach pin $boxes {
+                    if {[overlaps $box $pin]} { set hit 1 }
+                }
+            }
+            if {$hit} break
+        }
+        if {$hit} {
+            lappend cleared [$net getName]
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    return $cleared
+}
 
 if {$pass eq "signal"} {
     # signal and leaf nets, around the routed trunks
@@ -77,35 +113,7 @@ if {$pass eq "signal"} {
     set diode_trunks [lsort -unique [lmap entry $released {[lindex $entry 0] getName}]]
     puts "trunks with a new diode: [llength $diode_trunks] ([join $diode_trunks { }])"
     if {[llength $released] > 0} {
-        source scripts/geometry.tcl
-        set margin [ord::microns_to_dbu 0.6]
-        set boxes {}
-        foreach iterm [lsort -unique $diode_pins] {
-            set box [$iterm getBBox]
-            lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-                [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
-        }
-        set cleared {}
-        foreach net [$block getNets] {
-            if {[$net isSpecial] || [$net getNonDefaultRule] ne "NULL" || [$net getWire] eq "NULL"
-                || [llength [$net getBTerms]] > 0} continue
-            set hit 0
-            foreach shape [net_shapes $net] {
-                set entries [expr {[lindex $shape 0] eq "via" ? [lindex $shape 4] : [list [lrange $shape 1 2]]}]
-                foreach entry $entries {
-                    lassign $entry layer box
-                    if {$layer ni {Metal2 Metal3 Metal4}} continue
-                    foreach pin $boxes {
-                        if {[overlaps $box $pin]} { set hit 1 }
-                    }
-                }
-                if {$hit} break
-            }
-            if {$hit} {
-                lappend cleared [$net getName]
-                odb::dbWire_destroy [$net getWire]
-            }
-        }
+        set cleared [clear_beside $diode_pins]
         puts "signal nets beside the trunks' diode pins, routed in the next pass: [llength $cleared] ([join $cleared { }])"
         set others {}
         foreach net [$block getNets] {
@@ -167,24 +175,33 @@ if {$pass eq "signal"} {
     }
     if {[dict size $masters] != [llength [$block getInsts]]} { error "repair_timing removed cells" }
     report_stage 5_3_eco_diode_sized
+    source flow/eco_trim.tcl
     puts "cells sized: [llength $sized] ([join [lmap inst $sized {format {%s %s to %s} [$inst getName] \
         [dict get $masters [$inst getName]] [[$inst getMaster] getName]}] {, }])"
     detailed_placement
     foreach inst $locked { $inst setPlacementStatus PLACED }
     check_placement -verbose
+    # A trunk on a changed cell is routed alone in the port pass; its guides stay held here.
     set touched {}
+    set trunks_left {}
     foreach inst $sized {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$net isSpecial]} continue
-            if {[$net getNonDefaultRule] ne "NULL"} { error "sized cell [$inst getName] is on trunk [$net getName]" }
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
+            if {[$net getNonDefaultRule] ne "NULL"} {
+                if {$inst ni $trimmed} { error "sized cell [$inst getName] is on trunk [$net getName]" }
+                lappend trunks_left [$net getName]
+            } else {
                 dict set touched [$net getName] 1
             }
+            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
         }
     }
-    puts "nets of sized cells routed again: [dict size $touched]"
+    set trim_pins {}
+    foreach inst $trimmed { lappend trim_pins {*}[$inst getITerms] }
+    set cleared [clear_beside $trim_pins]
+    puts "nets of sized cells routed again: [dict size $touched]; beside the trimmed cells: [llength $cleared];\
+        trunks left for the port pass: [join [lsort -unique $trunks_left] { }]"
 
     # the other nets that got a diode, and antennas left
     set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
@@ -212,8 +229,8 @@ if {$pass eq "signal"} {
     }
     restore_guides $trunk_guides
     check_antennas -report_file $reports/5_3_eco_antennas.rpt
-    if {![design_is_routed]} { error "design has unrouted nets" }
 
+    # Whether every net is routed is checked after the port pass, which routes the trunks left above.
     report_design_area
     save_stage 5_3_eco_diode.odb
 }
