@@ -161,6 +161,8 @@ if {$pass eq "signal"} {
     foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
     repair_timing -setup -setup_margin 0.03 -skip_pin_swap -skip_gate_cloning -skip_buffering \
         -skip_buffer_removal
+    report_stage 5_3_eco_diode_sized
+    source flow/eco_trim.tcl
     set sized {}
     set locked {}
     foreach inst [$block getInsts] {
@@ -174,8 +176,6 @@ if {$pass eq "signal"} {
         }
     }
     if {[dict size $masters] != [llength [$block getInsts]]} { error "repair_timing removed cells" }
-    report_stage 5_3_eco_diode_sized
-    source flow/eco_trim.tcl
     puts "cells sized: [llength $sized] ([join [lmap inst $sized {format {%s %s to %s} [$inst getName] \
         [dict get $masters [$inst getName]] [[$inst getMaster] getName]}] {, }])"
     detailed_placement
