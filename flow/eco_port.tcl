@@ -35,6 +35,18 @@ detailed_route \
     -output_drc $reports/5_3_eco_port_drc.rpt \
     -droute_end_iter 3 \
     -verbose 1
+# A trunk rerouted here may need a diode that it did not need before (a trial of the stage left one
+# trunk that the trim rerouted at an antenna ratio of 417 on Metal4). The diode's branch is routed in a
+# second call with the signal layer range, since the signal wires beside the diode pin stay, and only
+# the nets of this pass have guides.
+for {set round 0} {$round < 2 && [check_antennas -report_file $reports/5_3_eco_port_antennas.rpt]} {incr round} {
+    repair_antennas sg13g2_antennanp -ratio_margin 20
+    set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+    detailed_route \
+        -output_drc $reports/5_3_eco_port_diode_drc.rpt \
+        -droute_end_iter 3 \
+        -verbose 1
+}
 restore_guides $held
 puts "nets with antenna violations after the port trunks: [check_antennas -report_file $reports/5_3_eco_port_antennas.rpt]"
 if {![design_is_routed]} { error "design has unrouted nets" }
