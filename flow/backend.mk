@@ -110,8 +110,11 @@ $(ECO_RESULTS)/5_2_detail_route.odb: $(ECO_RESULTS)/5_3_eco_diode.odb $(STAMPS)/
 	FLOW_BUILD=$(ECO_BUILD) openroad -exit -no_init -threads $(THREADS) flow/eco_port.tcl \
 		2>&1 | tee $(ECO_BUILD)/logs/5_3_eco_port.log
 
-# The kit is the flow build's, so the ECO build must not remake it from stamps of its own.
+# The kit is the flow build's, so the ECO build must not remake it from stamps of its own. Held with -o,
+# the stage's result would not remake the later files either, so they go when it is newer than they are.
 eco: $(ECO_RESULTS)/5_2_detail_route.odb
+	if [ -e $(ECO_RESULTS)/6_final.odb ] && [ $(ECO_RESULTS)/6_final.odb -ot $< ]; then \
+		rm -f $(ECO_RESULTS)/6_final* $(ECO_RESULTS)/chirp_acq*; fi
 	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) -o $(ECO_RESULTS)/5_2_detail_route.odb -o $(KIT)/kit.done handoff
 
 # clock checks on the final layout

@@ -3,8 +3,8 @@
 # the stage on f6: the run was there after the trunk pass and gone after the signal pass), which leaves
 # pclk open, as it did in an incremental route before (runs/r13_eco_clock.rst). So the trunks that
 # start at a port lose their wires once every other net is routed, and are routed again alone, with
-# Metal4 as the lowest routing layer, in a session of their own that no later pass reads back, with the
-# trunks that the diode pass left without wires.
+# Metal4 as the lowest routing layer, in a session of their own that no later pass reads back, with any
+# trunk that an earlier pass left without wires.
 set threads [thread_count]
 source flow/common.tcl
 source flow/backend.tcl
@@ -35,18 +35,6 @@ detailed_route \
     -output_drc $reports/5_3_eco_port_drc.rpt \
     -droute_end_iter 3 \
     -verbose 1
-# A trunk rerouted here may need a diode that it did not need before (a trial of the stage left one
-# trunk that the trim rerouted at an antenna ratio of 417 on Metal4). The diode's branch is routed in a
-# second call with the signal layer range, since the signal wires beside the diode pin stay, and only
-# the nets of this pass have guides.
-for {set round 0} {$round < 2 && [check_antennas -report_file $reports/5_3_eco_port_antennas.rpt]} {incr round} {
-    repair_antennas sg13g2_antennanp -ratio_margin 20
-    set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
-    detailed_route \
-        -output_drc $reports/5_3_eco_port_diode_drc.rpt \
-        -droute_end_iter 3 \
-        -verbose 1
-}
 restore_guides $held
 puts "nets with antenna violations after the port trunks: [check_antennas -report_file $reports/5_3_eco_port_antennas.rpt]"
 if {![design_is_routed]} { error "design has unrouted nets" }

@@ -181,7 +181,7 @@ if {$pass eq "signal"} {
     detailed_placement
     foreach inst $locked { $inst setPlacementStatus PLACED }
     check_placement -verbose
-    # A trunk on a changed cell is routed alone in the port pass; its guides stay held here.
+    # Only a trimmed buffer may be on a trunk (flow/eco_trim.tcl).
     set touched {}
     set trunks_left {}
     foreach inst $sized {
@@ -201,7 +201,7 @@ if {$pass eq "signal"} {
     foreach inst $trimmed { lappend trim_pins {*}[$inst getITerms] }
     set cleared [clear_beside $trim_pins]
     puts "nets of sized cells routed again: [dict size $touched]; beside the trimmed cells: [llength $cleared];\
-        trunks left for the port pass: [join [lsort -unique $trunks_left] { }]"
+        trunks of changed cells: [join [lsort -unique $trunks_left] { }]"
 
     # the other nets that got a diode, and antennas left
     set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5

@@ -7,10 +7,12 @@
 # the next slower master of the list below, as long as the macro still leads its flops by 0.11 ns and
 # its worst setup and hold slacks stay at least the lesser of their value before and 0.02 ns. A change
 # that misses is taken back, and the step ends.
-# The buffer's input net is a trunk, which must reach the new input pin by a stack of vias: it loses its
-# wires and its guides here and is routed alone in the port pass. The signal nets with metal on Metal2
-# to Metal4 within 0.6 um of the new pins lose their wires too, as round the trunk pins in the trunk pass.
-# The output net, a leaf, is routed in this pass.
+# The buffer's input net, a trunk, and its output net, a leaf, lose their wires and are routed again in
+# this pass with the other nets, the trunk with its guides given back. Routed alone with Metal4 as the
+# lowest layer in the port pass instead, one such trunk reached an antenna ratio of 417 on Metal4, and
+# the diode's branch could not be routed there (a trial of the stage on f6). The signal nets with metal
+# on Metal2 to Metal4 within 0.6 um of the new pins lose their wires too, as round the trunk pins in the
+# trunk pass.
 
 source flow/clock_tree.tcl
 set trim_corner slow
@@ -138,3 +140,20 @@ while {1} {
     lappend trimmed $leaf
 }
 set trimmed [lsort -unique $trimmed]
+
+# the trimmed buffers' trunks get their guides back
+set trim_trunks {}
+foreach leaf $trimmed {
+    foreach iterm [$leaf getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal] && $net ne "NULL" && [$net getNonDefaultRule] ne "NULL"} { dict set trim_trunks $net 1 }
+    }
+}
+set kept {}
+set given {}
+foreach entry $trunk_guides {
+    if {[dict exists $trim_trunks [lindex $entry 0]]} { lappend given $entry } else { lappend kept $entry }
+}
+set trunk_guides $kept
+restore_guides $given
+puts "trunks of the trimmed buffers, routed in this pass: [join [lmap net [dict keys $trim_trunks] {$net getName}] { }]"
