@@ -9,14 +9,15 @@ and the port protocols are given in the specification and the interface
 specification.
 
 Figures name their run. Run f6 is the flow of commit 05cc914 in
-``build/flow``. Run f6e is the delivered layout: the ECO stage on f6's routed
+``build/flow``. Run f6s is the delivered layout: the ECO stage on f6's routed
 database in ``build/flow/eco``, built by ``make signoff``, judged by
 ``signoff run signoff/chirp_acq_eco.toml`` with the out folder
-``build/signoff/chirp_acq_eco`` and by the project's own checks. Its timing
-views were written by the view step of ``flow/finish.tcl`` in the ECO build
-and checked with ``make check-views`` there. Sign-off passes every check on
-f6e, while the clock-trunk report and the plan's macro clock lead still miss
-(Open items).
+``build/signoff/chirp_acq_eco_record`` and by the project's own checks. Its
+timing views were written by the view step of ``flow/finish.tcl`` in the ECO
+build and checked with ``make check-views`` there. Sign-off passes every check
+on f6s, while the clock-trunk report still misses (Open items). Run f6e was
+the earlier ECO layout; figures of f6e below were not measured again on f6s
+unless the text names f6s.
 
 Ports
 -----
@@ -213,12 +214,12 @@ chip joins them from its TopMetal2 grid. Inside the block the straps feed the
 Metal1 rails of every row through stacked vias, and Metal5 straps over each
 SRAM join its supply pins. The block draws nothing on TopMetal2.
 
-The static drop of run f6e at the power of the workload run is 1.58 mV
-(0.132%) on ``VDD`` and 1.22 mV (0.102%) on ``VSS``, with ideal supplies at
-the TopMetal1 straps. The drops of the block and the chip add, so the chip's
+The static drop of run f6s at the power of the workload run is 1.57 mV
+(0.131%), the larger of the two rails, with ideal supplies at the TopMetal1
+straps (f6e: 1.58 mV on ``VDD`` and 1.22 mV on ``VSS``). The drops of the block and the chip add, so the chip's
 own drop to the straps must stay within the rest of the 2% limit of each rail.
 
-.. list-table:: Power of run f6e, workload run, function mode, typical corner
+.. list-table:: Power of run f6s, workload run, function mode, typical corner
    :header-rows: 1
 
    * - part
@@ -347,14 +348,14 @@ table at 10 fF.
 Open items
 ----------
 
-Sign-off of run f6e passes every check, so the block is signed off by
-sign-off. The project's clock-trunk report and the plan's macro clock lead
-still miss on it, the ECO stage is not incremental, and one mutant survivor
-is open. Each item stands in ``signoff/pending`` with its figure and cause.
-The flow's own extraction attaches the ``clk`` port net to the ``pclk`` port
-buffer's input, where sign-off's extraction and one in a fresh session are
-right; the net is 24 um long and the project's clock checks read its lack
-on every ``clk`` arrival alike (``runs/r13_eco_clock.rst``).
+Sign-off of run f6s passes every check, so the block is signed off by
+sign-off. The project's clock-trunk report still misses on it, the ECO stage
+is not incremental, and one mutant survivor is open. Each item stands in
+``signoff/pending`` with its figure and cause. The flow's own extraction
+attaches the ``clk`` port net to the ``pclk`` port buffer's input, where
+sign-off's extraction and one in a fresh session are right; the net is 24 um
+long and the project's clock checks read its lack on every ``clk`` arrival
+alike (``runs/r13_eco_clock.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -364,22 +365,23 @@ on every ``clk`` arrival alike (``runs/r13_eco_clock.rst``).
      - limit
      - run
    * - clock-trunk report
-     - 1,545 findings
+     - 70 findings: 15 trunk wires on Metal2 and Metal3 on three trunks, 17
+       trunk corners nearer than 0.42 um to other nets, 38 leaf wires on
+       Metal4 and Metal5
      - empty
-     - f6e, ``make clock-trunk``
-   * - macro clock lead over its capture and drive flops
-     - 7 of 9 macros outside, -0.136 to 0.062 ns
-     - 0.1 to 0.3 ns in the specification (Clock tree and scan)
-     - f6e, ``make macro-lead``
+     - f6s, ``make clock-trunk``
    * - mutant survivor 98
      - 1 survivor, not covered by a proof
      - none
-     - f6e, sign-off
+     - f6s, sign-off
    * - ECO stage
-     - every trunk routed again, not only the altered nets
+     - every trunk and 9,210 nets in all routed again, not only the altered
+       nets
      - only altered nets rerouted
-     - f6e, ``make eco``
+     - f6s, sign-off ``frozen``
 
-Closed on f6e by the ECO stage: clk skew (0.536 ns slow, 0.336 ns typical,
-0.245 ns fast against 0.6 ns; f6 0.607 ns slow) and the port registers
-(0.154 ns from the mean at slow against the plan's 0.17 ns; f6 0.266 ns).
+Closed on f6s by the ECO stage: the macro clock lead (all nine macros 0.113
+to 0.273 ns ahead of their flops at slow; f6e 7 outside), with clk skew
+0.570 ns slow, 0.356 ns typical, 0.251 ns fast against 0.6 ns, the port
+registers 0.151 ns from the mean at slow against the plan's 0.17 ns, and
+setup +0.028 ns and hold +0.047 ns at sign-off (f6e: +0.012 and +0.023 ns).

@@ -5,23 +5,23 @@ Release 1.0 (draft)
 -------------------
 
 This is a draft of release 1.0 of ``chirp_acq``, the preamble acquisition
-engine, for chip integration. Its views are built from run f6e, the ECO stage
+engine, for chip integration. Its views are built from run f6s, the ECO stage
 on the routed database of run f6 (the flow of commit 05cc914), in
 ``build/flow/eco``, which is the final routed database. Its sign-off with
-``signoff/chirp_acq_eco.toml``, out folder ``build/signoff/chirp_acq_eco``,
+``signoff/chirp_acq_eco.toml``, out folder ``build/signoff/chirp_acq_eco_record``,
 passed every check, and the recording run added its figures to
-``runs/signoff.csv``. The project's clock-trunk report and the plan's macro
-clock lead still miss on it, so the release remains a draft. The misses are
-listed in the integration notes (Open items). The committed views in
-``signoff/views`` are those of run f6e, and the sign-off check ``rebuilt``
-found them equal to the ones the run built.
+``runs/signoff.csv``. The project's clock-trunk report still misses on it
+(70 findings), so the release remains a draft. The miss is listed in the
+integration notes (Open items). The committed views in ``signoff/views`` are
+those of run f6s, and the sign-off check ``rebuilt`` found them equal to the
+ones the run built.
 
 Deliverables
 ------------
 
 ``make signoff`` writes the delivered results to ``build/flow/eco/results``
 (``RESULTS``), and the flow's own to ``build/flow/results``. The sizes are
-those of run f6e.
+those of run f6s.
 
 .. list-table::
    :header-rows: 1
@@ -29,11 +29,11 @@ those of run f6e.
    * - deliverable
      - file
      - built by
-     - size, run f6e
+     - size, run f6s
    * - routed layout
      - ``RESULTS/6_final.gds``
      - ``make eco``
-     - 66,417,426 bytes
+     - 66,660,858 bytes
    * - abstract
      - ``signoff/views/chirp_acq.lef``, from ``RESULTS/chirp_acq.lef``
      - ``make eco``, ``make signed-views``
@@ -47,16 +47,16 @@ those of run f6e.
      - ``signoff/views/chirp_acq_fast.lib``, from
        ``RESULTS/chirp_acq_fast.lib``
      - ``make eco``, ``make signed-views``
-     - 152,826 bytes
+     - 152,825 bytes
    * - netlist, without filler cells
      - ``RESULTS/6_final.v``
      - ``make eco``
-     - 6,867,782 bytes
+     - 6,869,104 bytes
    * - parasitics, slow, typical and fast
      - ``RESULTS/6_final_slow.spef``, ``6_final_typ.spef``,
        ``6_final_fast.spef``
      - ``make eco``
-     - 58,539,598, 58,550,051 and 58,575,592 bytes
+     - 58,569,666, 58,580,238 and 58,605,430 bytes
    * - constraints, every mode and corner
      - ``constraints/chirp_acq.sdc``
      - committed
@@ -80,7 +80,7 @@ those of run f6e.
    * - clock-trunk report
      - ``build/flow/eco/reports/clock_trunk.rpt``
      - ``make signoff``
-     - 1,545 findings, 192,288 bytes
+     - 70 findings, 9,536 bytes
    * - specification, interface specification, integration notes
      - ``doc/spec.rst``, ``doc/interface.rst``, ``doc/integration.rst``
      - committed
@@ -95,32 +95,33 @@ Acceptance
 ----------
 
 The release is complete when sign-off passes with the derate and the
-transition limits applied and the clock-trunk report is empty. Run f6e meets
+transition limits applied and the clock-trunk report is empty. Run f6s meets
 the first condition. Sign-off passes, and setup and hold are met in both modes
-at every corner, with a worst slack of +0.012 ns for setup and +0.023 ns for
-hold. Its clock-trunk report has 1,545 findings, and 7 of 9 macros miss the
-plan's clock lead, so the release is not complete.
+at every corner, with a worst slack of +0.028 ns for setup and +0.047 ns for
+hold, and all nine macros keep the plan's clock lead. Its clock-trunk report
+has 70 findings (f6e: 1,545), so the release is not complete.
 
-.. list-table:: Checks of the views and the kit, run f6e
+.. list-table:: Checks of the views and the kit, run f6s
    :header-rows: 1
 
    * - check
      - result
    * - ``make check-views``, slow and fast
-     - pass, largest difference 7.9 ps
+     - pass, largest judged difference 7.7 ps
    * - ``make check-views-bad``
      - fails on both edited views, as it must
    * - ``make check-kit``
      - pass
    * - ``make check-kit-bad``
      - fails on all six planted loosenings, as it must
-   * - sign-off ``rebuilt``, committed views against those of run f6e
+   * - sign-off ``rebuilt``, committed views against those of run f6s
      - the abstract and both Liberty views equal
 
 ``make signoff`` from a clean checkout rebuilt run f6 with every recorded
 figure within 2% (commit 8facd7b, before the ECO stage joined the target).
-``make eco`` from a clean checkout over that build rebuilt f6e byte for byte,
-and ``make signoff`` there read SIGNOFF PASS with every recorded figure
-within 2%.
+Run f6s was built on a clean clone: its ``make final`` rebuilt f6 byte for
+byte, and ``make signoff`` built the five-pass ECO stage over it, resumed
+after each later commit from the pass whose script changed
+(``runs/r15_eco_passes.rst``). Its recording sign-off read SIGNOFF PASS.
 Not yet run on this release: ``signoff run --release``, the views' check on the typical view, and the flat timing of the
 block inside the chip.

@@ -765,13 +765,21 @@ They are routed second, around the trunks, whose guides are taken away so
 that the router keeps their wires, together with the leaves that the stage
 alters and the leaves with wires on Metal4 or Metal5, whose guides are moved
 down to Metal2 and Metal3. Every other net keeps its guides there, so the
-router can move its wires for them. The third pass adds antenna diodes and
-routes the trunks that got one alone, as in the first; the fourth routes the
-other nets that got one. The last routes the trunks from the ``clk`` and
-``pclk`` ports again, alone, since a later pass that read the ``pclk`` trunk
-back dropped the Metal4 run from its pin. Every trunk is routed
+router can move its wires for them. The third pass adds antenna diodes,
+routes the trunks that got one alone, as in the first, and extracts the
+saved layout. On that extraction the fourth pass sizes cells on paths within
+0.03 ns of failing setup at the slow corner, and, while the ``clk`` skew at
+the slow corner is over 0.58 ns with a macro clock pin as its earliest sink,
+gives that pin's buffer the next slower master, keeping the macro's lead at
+0.11 ns or more and its slacks; the macro step before it judged the skew on
+estimates, which read 0.045 ns under the extraction. The fourth pass then
+routes the other nets that got a diode and the nets of the changed cells.
+The last routes the trunks from the ``clk`` and ``pclk`` ports again, alone,
+since a later pass that read the ``pclk`` trunk back dropped the Metal4 run
+from its pin. Every trunk is routed
 again, because an incremental route rewrote untouched trunks and opened
-``pclk`` (``runs/r13_eco_clock.rst``, ``runs/r14_trunk_stacks.rst``).
+``pclk`` (``runs/r13_eco_clock.rst``, ``runs/r14_trunk_stacks.rst``,
+``runs/r15_eco_passes.rst``).
 
 The 176 clock gates are ``sg13g2_slgcp_1`` cells instantiated in
 ``acq_clock_gate``, with their test enable on ``scan_en``. The platform lists

@@ -35,3 +35,4 @@ f6,commit 05cc914,39979,global route and repair,-0.044,-0.044,-0.030,0,not route
 f6,commit 05cc914,39977,GDS and whole sign-off (SIGNOFF PASS),0.016,0,0.065,0,0,1964777,r12_clock_tree.rst
 f6 clean,commit 8facd7b from a clean checkout,39977,GDS and whole sign-off (SIGNOFF PASS; record within 2%),0.016,0,0.065,0,0,1964777,r12_clock_tree.rst
 f6e,ECO stage of commit 9db4a72 on f6,39977,GDS and whole sign-off with chirp_acq_eco (SIGNOFF PASS; recorded),0.012,0,0.023,0,0,1964537,r13_eco_clock.rst
+f6s,ECO stage of commit bcf59fb on f6 (clean clone),39977,GDS and whole sign-off with chirp_acq_eco (SIGNOFF PASS; recorded),0.028,0,0.047,0,0,1964692,r15_eco_passes.rst
