@@ -355,7 +355,7 @@ is not incremental, and one mutant survivor is open. Each item stands in
 attaches the ``clk`` port net to the ``pclk`` port buffer's input, where
 sign-off's extraction and one in a fresh session are right; the net is 24 um
 long and the project's clock checks read its lack on every ``clk`` arrival
-alike (``runs/r13_eco_clock.rst``).
+alike ("ECO stage on run f6: clock leaves and a full reroute" (run records)).
 
 .. list-table::
    :header-rows: 1

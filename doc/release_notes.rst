@@ -122,6 +122,6 @@ figure within 2% (commit 8facd7b, before the ECO stage joined the target).
 Run f6s was built on a clean clone: its ``make final`` rebuilt f6 byte for
 byte, and ``make signoff`` built the five-pass ECO stage over it, resumed
 after each later commit from the pass whose script changed
-(``runs/r15_eco_passes.rst``). Its recording sign-off read SIGNOFF PASS.
+("ECO stage on run f6 in five passes: run f6s" (run records)). Its recording sign-off read SIGNOFF PASS.
 Not yet run on this release: ``signoff run --release``, the views' check on the typical view, and the flat timing of the
 block inside the chip.

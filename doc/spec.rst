@@ -733,8 +733,8 @@ routed. Metal4 is blocked over every macro and Metal5 runs east and west, so
 a trunk that must cross a macro of the accumulator column from north to
 south goes round it. The tree builder does not know this, and such trunks
 give the latest leaves and the highest clock slew. The runs behind these
-rules are recorded in ``runs/r10_routed_pass.rst`` and
-``runs/r12_clock_tree.rst``.
+rules are recorded in "First routed pass and sign-off" (run records) and
+"Clock tree judged on global-route parasitics" (run records).
 
 The routed tree is adjusted by the ECO stage, on the extracted parasitics of
 the routed layout. A leaf buffer whose registers arrive more than 0.55 ns
@@ -754,7 +754,7 @@ under 0.02 ns. The nets that a trial alters are estimated with Metal4's own
 resistance, which lay within 0.1 ns of the extraction on twelve tree nets of
 run f6.
 
-The stage routes in five passes, each in an OpenROAD session of its own,
+The stage routes in nine passes, each in an OpenROAD session of its own,
 since a second routing call in one session ran about twelve times slower.
 The trunks go first and alone, with Metal4 as the lowest routing layer, so
 the router reaches each trunk pin by a stack of vias from Metal1 to Metal4.
@@ -774,12 +774,28 @@ gives that pin's buffer the next slower master, keeping the macro's lead at
 0.11 ns or more and its slacks; the macro step before it judged the skew on
 estimates, which read 0.045 ns under the extraction. The fourth pass then
 routes the other nets that got a diode and the nets of the changed cells.
+
+Four tidy passes follow. The fifth routes again, alone with Metal4 as the
+lowest layer, each trunk that the fourth left with wires on Metal2 or
+Metal3, after clearing the signal nets beside its pins; a trunk that then
+breaks the antenna rule keeps its earlier wires, since the router joins
+the diodes placed for it above the Metal4 run that they should protect.
+The sixth and seventh route the leaves with wires on Metal4 or Metal5 alone,
+with obstructions over those wires, since the router has no layer range for
+one net and refuses a highest routing layer below the trunks' wires
+(DRT-0415); the seventh repeats this for the leaves that went up elsewhere,
+with both rounds' obstructions. The eighth routes the cleared signal nets
+and the signal nets nearer than double spacing to a trunk wire on Metal4 or
+Metal5, with an obstruction over each such trunk wire grown by the layer's
+spacing, since the router keeps the trunks' double spacing along a run but
+not at a corner, and any net that an earlier pass left without wires.
+
 The last routes the trunks from the ``clk`` and ``pclk`` ports again, alone,
 since a later pass that read the ``pclk`` trunk back dropped the Metal4 run
 from its pin. Every trunk is routed
 again, because an incremental route rewrote untouched trunks and opened
-``pclk`` (``runs/r13_eco_clock.rst``, ``runs/r14_trunk_stacks.rst``,
-``runs/r15_eco_passes.rst``).
+``pclk`` ("ECO stage on run f6: clock leaves and a full reroute" (run records), "ECO stage on run f6: trunk via stacks and macro clock leads" (run records),
+"ECO stage on run f6 in five passes: run f6s" (run records), "ECO tidy passes on run f6s: run f6t" (run records)).
 
 The 176 clock gates are ``sg13g2_slgcp_1`` cells instantiated in
 ``acq_clock_gate``, with their test enable on ``scan_en``. The platform lists

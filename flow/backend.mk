@@ -10,6 +10,7 @@ $(eval $(call stamp_rule,finish,flow/finish.tcl))
 $(eval $(call stamp_rule,eco,flow/eco.tcl flow/eco_clock.tcl flow/eco_guides.tcl))
 $(eval $(call stamp_rule,eco_route,flow/eco_route.tcl flow/eco_guides.tcl))
 $(eval $(call stamp_rule,eco_trim,flow/eco_trim.tcl))
+$(eval $(call stamp_rule,eco_tidy,flow/eco_tidy.tcl flow/eco_guides.tcl scripts/geometry.tcl))
 $(eval $(call stamp_rule,eco_port,flow/eco_port.tcl flow/eco_guides.tcl))
 BACKEND = $(STAMPS)/backend.sum $(COMMON)
 SRAMS = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')
@@ -106,7 +107,15 @@ $(ECO_RESULTS)/5_3_eco_diode.odb: $(ECO_RESULTS)/5_3_eco_antenna.odb $(STAMPS)/e
 	ECO_ROUTE_PASS=diode FLOW_BUILD=$(ECO_BUILD) openroad -exit -no_init -threads $(THREADS) flow/eco_route.tcl \
 		2>&1 | tee $(ECO_BUILD)/logs/5_3_eco_diode.log
 
-$(ECO_RESULTS)/5_2_detail_route.odb: $(ECO_RESULTS)/5_3_eco_diode.odb $(STAMPS)/eco_port.sum $(BACKEND)
+$(ECO_RESULTS)/5_3_eco_tidy.odb: $(ECO_RESULTS)/5_3_eco_diode.odb $(STAMPS)/eco_tidy.sum $(BACKEND)
+	ECO_TIDY_PASS=trunk FLOW_BUILD=$(ECO_BUILD) openroad -exit -no_init -threads $(THREADS) flow/eco_tidy.tcl \
+		2>&1 | tee $(ECO_BUILD)/logs/5_3_eco_tidy.log
+
+$(ECO_RESULTS)/5_3_eco_leaf.odb: $(ECO_RESULTS)/5_3_eco_tidy.odb $(STAMPS)/eco_tidy.sum $(BACKEND)
+	ECO_TIDY_PASS=leaf FLOW_BUILD=$(ECO_BUILD) openroad -exit -no_init -threads $(THREADS) flow/eco_tidy.tcl \
+		2>&1 | tee $(ECO_BUILD)/logs/5_3_eco_leaf.log
+
+$(ECO_RESULTS)/5_2_detail_route.odb: $(ECO_RESULTS)/5_3_eco_leaf.odb $(STAMPS)/eco_port.sum $(BACKEND)
 	FLOW_BUILD=$(ECO_BUILD) openroad -exit -no_init -threads $(THREADS) flow/eco_port.tcl \
 		2>&1 | tee $(ECO_BUILD)/logs/5_3_eco_port.log
 

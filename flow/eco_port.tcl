@@ -1,10 +1,10 @@
 # last routing pass of the ECO stage: the trunks from the clock ports, alone
 # Read back by a later pass, the router dropped the Metal4 run from the pclk pin to its first via (run of
 # the stage on f6: the run was there after the trunk pass and gone after the signal pass), which leaves
-# pclk open, as it did in an incremental route before (runs/r13_eco_clock.rst). So the trunks that
-# start at a port lose their wires once every other net is routed, and are routed again alone, with
-# Metal4 as the lowest routing layer, in a session of their own that no later pass reads back, with any
-# trunk that an earlier pass left without wires.
+# pclk open, as it did in an incremental route before (run record "ECO stage on run f6: clock leaves and a
+# full reroute"). So the trunks that start at a port lose their wires once every other net is routed,
+# and are routed again alone, with Metal4 as the lowest routing layer, in a session of their own that no
+# later pass reads back, with any trunk that an earlier pass left without wires.
 set threads [thread_count]
 source flow/common.tcl
 source flow/backend.tcl
@@ -12,7 +12,7 @@ set_thread_count $threads
 set ::clock_tree_built 1
 source flow/eco_guides.tcl
 
-load_stage 5_3_eco_diode.odb
+load_stage 5_3_eco_leaf.odb
 set block [ord::get_db_block]
 set port_trunks {}
 set others {}

@@ -3,7 +3,7 @@ ECO stage on the routed database
 
 The ECO stage (``flow/eco.tcl``) repairs the routed database of a frozen
 build in place. On run f2 its detailed route opened 140 clock nets that
-carry the trunk rule (``runs/r10_routed_pass.rst``). This record covers the
+carry the trunk rule ("First routed pass and sign-off" (run records)). This record covers the
 cause, the changed stage, and its runs on a copy of f3c's results in
 ``build/eco_dev`` (``FROZEN_BUILD=build/eco_dev``, ``FLOW_BUILD=build/eco_dev/eco``,
 4 threads). A later version, which holds only the trunk nets and fixes
@@ -251,7 +251,7 @@ antenna repair did not clear it. The final step's extraction then wrote the
     [ERROR STA-1670] build/flow/eco/results/6_final_slow.spef line 2255389, syntax error
 
 That was not followed further. Run f6, with the changed clock tree, met
-both misses without an ECO (``runs/r12_clock_tree.rst``), so the stage is
+both misses without an ECO ("Clock tree judged on global-route parasitics" (run records)), so the stage is
 left out of ``make signoff``. Its two targets are f5's and name cells of
 f5's netlist.
 

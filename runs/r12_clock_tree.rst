@@ -4,7 +4,7 @@ Clock tree judged on global-route parasitics
 Run f3c met setup and hold, but its clock moves after the tree, judged on
 straight-wire estimates, gave 1.347 ns of clk skew at the slow corner once
 routed, 10 clock drivers over the fanout limit and 16 sample port registers
-0.645 ns early (``runs/r10_routed_pass.rst``). This record covers run f4,
+0.645 ns early ("First routed pass and sign-off" (run records)). This record covers run f4,
 which routes the tree builder's tree without the moves, and the tree
 experiments judged on its placement at global route. The experiments ran on
 copies of f4's ``3_3_detail_place.odb`` in ``build/ctsdev*`` at 3 or 4

@@ -1,38 +1,38 @@
 run,netlist,cells without buffers,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
-d1,development netlist,36065,power grid stopped (PDN-0179),,,,,not routed,,r01_rows_between_macros.rst
-d2,development netlist,36065,detailed placement; drop analysis stopped (PSM-0069),-13.28,-49079.70,-0.65,0.0994,not routed,1629517,r02_keepout_edge_rails.rst
-d3,development netlist,36065,detailed placement,-12.67,-45918.40,-0.65,0.0992,not routed,1649385,r02_keepout_edge_rails.rst
-t1,RTL with a stand-in combining unit,50749,detailed placement,-13.65,-94560.94,-0.63,0.0994,not routed,2036881,r03_test_controls_in_flow.rst
-t2,t1 with the flow mode's test controls bounded,50749,detailed placement (timing only),-12.87,-3982.07,-0.63,0.0994,not routed,2036881,r03_test_controls_in_flow.rst
-p1,RTL at CANDIDATES 8,51004,detailed placement,-15.73,-3959.68,-0.67,0.0994,not routed,2050150,r05_placed_timing.rst
-p1r,p1 with setup repair after placement,51004,detailed placement (trial),-5.31,,,,not routed,2063166,r05_placed_timing.rst
-p2,RTL at CANDIDATES 4,36951,detailed placement,-5.90,-689.32,-0.68,0.0995,not routed,1758418,r05_placed_timing.rst
-p3,p2 with the partial blockage in the middle of the column,36951,detailed placement stopped (DPL-0036),,,,0.1000,not routed,,r06_column_middle_density.rst
-p4,p3 with the partial blockage removed before legalization,36951,detailed placement,-5.68,-728.29,-0.68,0.1000,not routed,1758654,r06_column_middle_density.rst
-p5,RTL with later changes to the input; transform and pairing units,39711,detailed placement,-4.21,-494.12,-0.67,0.0988,not routed,1799017,r05_placed_timing.rst
-f1,commit 7b11cce (extraction loop closed in one cycle),39804,clock tree and repair,-0.026,-0.026,0.045,,not routed,1926317,r07_first_full_pass.rst
-f1,commit 7b11cce,39804,global route and repair,-0.374,-1.852,0.051,0,not routed,1936340,r07_first_full_pass.rst
-f1,commit 7b11cce,39804,detailed route stopped at 20% of the first iteration,,,,0,not finished,1936340,r08_detailed_route_time.rst
-f1,commit 7b11cce,39804,detailed route in one pass and GDS (sign-off on it called for the f2 changes),-0.869,,-0.032,0,0,1936721,r10_routed_pass.rst
-f2,commit 59adbb6 (combine bank select at capture),39979,detailed placement with ideal clocks before repair (f3c shares this placement),-1.03,,,,not routed,,r10_routed_pass.rst
-f2,commit 59adbb6,39979,clock tree and repair,-0.001,-0.001,0.046,,not routed,1928322,r10_routed_pass.rst
-f2,commit 59adbb6,39979,global route and repair,-0.989,-2.950,0.050,0,not routed,1938894,r10_routed_pass.rst
-f2,commit 59adbb6,39979,GDS and whole sign-off (extracted),-0.205,-0.407,-0.031,0,0,1939330,r10_routed_pass.rst
-f2 eco,ECO stage on f2,39979,GDS and sign-off (140 clock nets open),-0.434,-1.505,-0.042,,0,,r10_routed_pass.rst
-f3,commit 0143cf9 (clock balancing after the tree),39979,global route stopped on a clock net with no load,,,,,not routed,,r10_routed_pass.rst
-f3b,f3 tree with clock moves at global route,39979,global route stopped (EST-0104),,,,,not routed,,r10_routed_pass.rst
-f3c,commit 3aedb35 (f3 tree; repair margins 35% and 0.08 ns),39979,global route and repair,-0.042,-0.076,0.080,0,not routed,,r10_routed_pass.rst
-f3c,commit 3aedb35,39979,GDS and whole sign-off (extracted),0.018,0,0.032,0,0,1944541,r10_routed_pass.rst
-f4,commit a1d71b6 flow without the clock moves (clock pins on Metal4),39979,global route and repair,-0.024,-0.024,0.077,0,not routed,1945477,r12_clock_tree.rst
-f4,commit a1d71b6 flow without the clock moves (clock pins on Metal4),39979,GDS and whole sign-off (extracted),0.167,0,-0.027,0,,,r12_clock_tree.rst
-B1,f4 placement; clock wires estimated at 0.33 ohm/um,39979,clock tree and global route (clk skew 0.791 ns),,,,0,not routed,,r12_clock_tree.rst
-B2,f4 placement; as B1 with buffers 200 um apart,39979,clock tree and global route (clk skew 0.835 ns),,,,,not routed,,r12_clock_tree.rst
-B3,f4 placement; -balance_levels,39979,clock tree (same tree as f4),,,,,not routed,,r12_clock_tree.rst
-f5,commit d112623,39979,global route and repair,-0.083,-0.163,-0.030,0,not routed,,r12_clock_tree.rst
-f5,commit d112623,39979,GDS and sign-off without drc (extracted),0.134,0,0.065,0,,,r12_clock_tree.rst
-f5 eco,ECO stage on f5 with the trunk rule lifted,39979,routed (0 violations); extraction unreadable (STA-1670),,,,,0,,r11_eco_stage.rst
-f6,commit 05cc914,39979,global route and repair,-0.044,-0.044,-0.030,0,not routed,,r12_clock_tree.rst
-f6,commit 05cc914,39977,GDS and whole sign-off (SIGNOFF PASS),0.016,0,0.065,0,0,1964777,r12_clock_tree.rst
-f6 clean,commit 8facd7b from a clean checkout,39977,GDS and whole sign-off (SIGNOFF PASS; record within 2%),0.016,0,0.065,0,0,1964777,r12_clock_tree.rst
-f6e,ECO stage of commit 9db4a72 on f6,39977,GDS and whole sign-off with chirp_acq_eco (SIGNOFF PASS; recorded),0.012,0,0.023,0,0,1964537,r13_eco_clock.rst
-f6s,ECO stage of commit bcf59fb on f6 (clean clone),39977,GDS and whole sign-off with chirp_acq_eco (SIGNOFF PASS; recorded),0.028,0,0.047,0,0,1964692,r15_eco_passes.rst
+d1,development netlist,36065,power grid stopped (PDN-0179),,,,,not routed,,Rows between the raw buffers and the banks
+d2,development netlist,36065,detailed placement; drop analysis stopped (PSM-0069),-13.28,-49079.70,-0.65,0.0994,not routed,1629517,Rails on the keep-out edges
+d3,development netlist,36065,detailed placement,-12.67,-45918.40,-0.65,0.0992,not routed,1649385,Rails on the keep-out edges
+t1,RTL with a stand-in combining unit,50749,detailed placement,-13.65,-94560.94,-0.63,0.0994,not routed,2036881,Test controls in the flow mode
+t2,t1 with the flow mode's test controls bounded,50749,detailed placement (timing only),-12.87,-3982.07,-0.63,0.0994,not routed,2036881,Test controls in the flow mode
+p1,RTL at CANDIDATES 8,51004,detailed placement,-15.73,-3959.68,-0.67,0.0994,not routed,2050150,Placed timing
+p1r,p1 with setup repair after placement,51004,detailed placement (trial),-5.31,,,,not routed,2063166,Placed timing
+p2,RTL at CANDIDATES 4,36951,detailed placement,-5.90,-689.32,-0.68,0.0995,not routed,1758418,Placed timing
+p3,p2 with the partial blockage in the middle of the column,36951,detailed placement stopped (DPL-0036),,,,0.1000,not routed,,Density in the middle of the accumulator column
+p4,p3 with the partial blockage removed before legalization,36951,detailed placement,-5.68,-728.29,-0.68,0.1000,not routed,1758654,Density in the middle of the accumulator column
+p5,RTL with later changes to the input; transform and pairing units,39711,detailed placement,-4.21,-494.12,-0.67,0.0988,not routed,1799017,Placed timing
+f1,commit 7b11cce (extraction loop closed in one cycle),39804,clock tree and repair,-0.026,-0.026,0.045,,not routed,1926317,First full pass
+f1,commit 7b11cce,39804,global route and repair,-0.374,-1.852,0.051,0,not routed,1936340,First full pass
+f1,commit 7b11cce,39804,detailed route stopped at 20% of the first iteration,,,,0,not finished,1936340,Detailed routing time
+f1,commit 7b11cce,39804,detailed route in one pass and GDS (sign-off on it called for the f2 changes),-0.869,,-0.032,0,0,1936721,First routed pass and sign-off
+f2,commit 59adbb6 (combine bank select at capture),39979,detailed placement with ideal clocks before repair (f3c shares this placement),-1.03,,,,not routed,,First routed pass and sign-off
+f2,commit 59adbb6,39979,clock tree and repair,-0.001,-0.001,0.046,,not routed,1928322,First routed pass and sign-off
+f2,commit 59adbb6,39979,global route and repair,-0.989,-2.950,0.050,0,not routed,1938894,First routed pass and sign-off
+f2,commit 59adbb6,39979,GDS and whole sign-off (extracted),-0.205,-0.407,-0.031,0,0,1939330,First routed pass and sign-off
+f2 eco,ECO stage on f2,39979,GDS and sign-off (140 clock nets open),-0.434,-1.505,-0.042,,0,,First routed pass and sign-off
+f3,commit 0143cf9 (clock balancing after the tree),39979,global route stopped on a clock net with no load,,,,,not routed,,First routed pass and sign-off
+f3b,f3 tree with clock moves at global route,39979,global route stopped (EST-0104),,,,,not routed,,First routed pass and sign-off
+f3c,commit 3aedb35 (f3 tree; repair margins 35% and 0.08 ns),39979,global route and repair,-0.042,-0.076,0.080,0,not routed,,First routed pass and sign-off
+f3c,commit 3aedb35,39979,GDS and whole sign-off (extracted),0.018,0,0.032,0,0,1944541,First routed pass and sign-off
+f4,commit a1d71b6 flow without the clock moves (clock pins on Metal4),39979,global route and repair,-0.024,-0.024,0.077,0,not routed,1945477,Clock tree judged on global-route parasitics
+f4,commit a1d71b6 flow without the clock moves (clock pins on Metal4),39979,GDS and whole sign-off (extracted),0.167,0,-0.027,0,,,Clock tree judged on global-route parasitics
+B1,f4 placement; clock wires estimated at 0.33 ohm/um,39979,clock tree and global route (clk skew 0.791 ns),,,,0,not routed,,Clock tree judged on global-route parasitics
+B2,f4 placement; as B1 with buffers 200 um apart,39979,clock tree and global route (clk skew 0.835 ns),,,,,not routed,,Clock tree judged on global-route parasitics
+B3,f4 placement; -balance_levels,39979,clock tree (same tree as f4),,,,,not routed,,Clock tree judged on global-route parasitics
+f5,commit d112623,39979,global route and repair,-0.083,-0.163,-0.030,0,not routed,,Clock tree judged on global-route parasitics
+f5,commit d112623,39979,GDS and sign-off without drc (extracted),0.134,0,0.065,0,,,Clock tree judged on global-route parasitics
+f5 eco,ECO stage on f5 with the trunk rule lifted,39979,routed (0 violations); extraction unreadable (STA-1670),,,,,0,,ECO stage on the routed database
+f6,commit 05cc914,39979,global route and repair,-0.044,-0.044,-0.030,0,not routed,,Clock tree judged on global-route parasitics
+f6,commit 05cc914,39977,GDS and whole sign-off (SIGNOFF PASS),0.016,0,0.065,0,0,1964777,Clock tree judged on global-route parasitics
+f6 clean,commit 8facd7b from a clean checkout,39977,GDS and whole sign-off (SIGNOFF PASS; record within 2%),0.016,0,0.065,0,0,1964777,Clock tree judged on global-route parasitics
+f6e,ECO stage of commit 9db4a72 on f6,39977,GDS and whole sign-off with chirp_acq_eco (SIGNOFF PASS; recorded),0.012,0,0.023,0,0,1964537,ECO stage on run f6: clock leaves and a full reroute
+f6s,ECO stage of commit bcf59fb on f6 (clean clone),39977,GDS and whole sign-off with chirp_acq_eco (SIGNOFF PASS; recorded),0.028,0,0.047,0,0,1964692,ECO stage on run f6 in five passes: run f6s

@@ -1,0 +1,370 @@
+# tidy passes of the ECO stage: trunk wires below Metal4, leaf wires above Metal3, and signal metal within
+# double spacing of a trunk wire
+# Run f6s's clock-trunk report listed 15 trunk wires on Metal2 and Metal3, on the three trunks that the
+# diode pass routed among the other nets (the trimmed buffers' inputs, and a trunk that got a diode in
+# that pass's antenna rounds), 38 leaf wires on Metal4 and Metal5 (the router went off the leaves' Metal2
+# and Metal3 guides, since it has no layer range for one net), and 17 trunk wires nearer than double
+# spacing to a signal net, at their corners. Two passes follow the diode pass, each with one call of the
+# router in a session of its own: in a trial session with several calls, each later call counted the
+# trunks' read-back markers again (654, then 3,198, 5,747 and 11,062), each iteration over them slower.
+# - trunk (ECO_TIDY_PASS=trunk): such trunks are routed again alone with Metal4 as the lowest routing
+#   layer, after the signal nets with metal on Metal2 to Metal4 within 0.6 um of their pins lose their
+#   wires, as round the trunk pins in the trunk pass. A trunk that then breaks the antenna rule, or comes
+#   nearer than double spacing to another net, keeps the wires that it had.
+# - leaf (ECO_TIDY_PASS=leaf): such leaves, the nets cleared in the trunk pass, the signal nets nearer
+#   than double spacing to a trunk wire on Metal4 or Metal5, and any net left without wires, in one call,
+#   every other net without guides, with obstructions where the leaves' Metal4 and Metal5 wires were and
+#   over the trunk wires that the signal nets came too near.
+# A net without wires is routed by any call of the router, guides or not: the signal nets cleared in the
+# trunk pass got wires there, with shorts, and each pass that routes such nets takes their wires first.
+# The port pass follows, as before.
+set threads [thread_count]
+source flow/common.tcl
+source flow/backend.tcl
+set_thread_count $threads
+set ::clock_tree_built 1
+source flow/eco_guides.tcl
+source scripts/geometry.tcl
+set pass $::env(ECO_TIDY_PASS)
+switch $pass {
+    trunk { load_stage 5_3_eco_diode.odb }
+    leaf { load_stage 5_3_eco_tidy.odb }
+    default { error "ECO_TIDY_PASS must be trunk or leaf, not $pass" }
+}
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+
+# layers of a net's wire segments that have a length, which leaves out via landing pads and patches
+proc segment_layers {net} {
+    set layers {}
+    foreach shape [net_shapes $net] {
+        lassign $shape type layer box width
+        if {$type ne "wire"} continue
+        lassign $box xl yl xh yh
+        if {max($xh - $xl, $yh - $yl) > $width} { dict set layers $layer 1 }
+    }
+    return [dict keys $layers]
+}
+
+# Signal nets with metal on Metal2 to Metal4 within 0.6 um of the given pins lose their wires. Trunks and
+# nets on ports keep theirs. Returns the nets. (The same rule as in the antenna and diode passes.)
+proc clear_beside {iterms} {
+    set margin [ord::microns_to_dbu 0.6]
+    set boxes {}
+    foreach iterm [lsort -unique $iterms] {
+        set box [$iterm getBBox]
+        lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+            [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    }
+    set cleared {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getNonDefaultRule] ne "NULL" || [$net getWire] eq "NULL"
+            || [llength [$net getBTerms]] > 0} continue
+        set hit 0
+        foreach shape [net_shapes $net] {
+            set entries [expr {[lindex $shape 0] eq "via" ? [lindex $shape 4] : [list [lrange $shape 1 2]]}]
+            foreach entry $entries {
+                lassign $entry layer box
+                if {$layer ni {Metal2 Metal3 Metal4}} continue
+                foreach pin $boxes {
+                    if {[overlaps $box $pin]} { set hit 1 }
+                }
+            }
+            if {$hit} break
+        }
+        if {$hit} {
+            lappend cleared $net
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    return $cleared
+}
+
+# routes only the given nets: every other net's guides are held meanwhile
+proc route_only {nets layers iterations report} {
+    set chosen {}
+    foreach net $nets { dict set chosen $net 1 }
+    set others {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {![$net isSpecial] && ![dict exists $chosen $net]} { lappend others $net }
+    }
+    set held [hold_guides $others]
+    set_routing_layers -signal $layers -clock $layers
+    detailed_route -output_drc $report -droute_end_iter $iterations -verbose 1
+    restore_guides $held
+}
+proc unrouted {} {
+    set found {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { lappend found $net }
+    }
+    return $found
+}
+proc names {nets} { return [join [lmap net $nets {$net getName}] { }] }
+
+# signal nets nearer than double spacing to a trunk wire on Metal4 or Metal5
+# The router keeps the trunks' double spacing along a run but not at a corner: run f6s's report listed 17
+# trunk wires 0.355 to 0.416 um from eight signal nets, at the corners. Each such net loses its wires and
+# is routed again while an obstruction covers the trunk wire grown by its layer's spacing, so that the
+# net's metal, kept a spacing from the obstruction, lies at least double spacing from the trunk, at a
+# corner too. The obstructions go once it is routed. The router's own check counts them against the
+# trunk's metal as well, which it cannot repair, since the trunk has no guides in that call.
+proc box_distance {a b} {
+    lassign $a axl ayl axh ayh
+    lassign $b bxl byl bxh byh
+    set dx [expr {max(0, max($bxl - $axh, $axl - $bxh))}]
+    set dy [expr {max(0, max($byl - $ayh, $ayl - $byh))}]
+    return [expr {sqrt(double($dx) * $dx + double($dy) * $dy)}]
+}
+proc corner_neighbours {} {
+    set tech [ord::get_db_tech]
+    set bucket [ord::microns_to_dbu 10.0]
+    set spacing {}
+    foreach layer {Metal4 Metal5} { dict set spacing $layer [expr {2 * [[$tech findLayer $layer] getSpacing]}] }
+    set index {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getNonDefaultRule] eq "NULL"} continue
+        foreach shape [net_shapes $net] {
+            lassign $shape type layer box
+            if {$type ne "wire" || ![dict exists $spacing $layer]} continue
+            set grow [dict get $spacing $layer]
+            lassign $box xl yl xh yh
+            for {set i [expr {($xl - $grow) / $bucket}]} {$i <= ($xh + $grow) / $bucket} {incr i} {
+                for {set j [expr {($yl - $grow) / $bucket}]} {$j <= ($yh + $grow) / $bucket} {incr j} {
+                    dict lappend index "$layer $i $j" [list $net $box]
+                }
+            }
+        }
+    }
+    set found {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getNonDefaultRule] ne "NULL" || [$net getWire] eq "NULL"} continue
+        foreach shape [net_shapes $net] {
+            set entries [expr {[lindex $shape 0] eq "via" ? [lindex $shape 4] : [list [lrange $shape 1 2]]}]
+            foreach entry $entries {
+                lassign $entry layer box
+                if {![dict exists $spacing $layer]} continue
+                lassign $box xl yl xh yh
+                for {set i [expr {$xl / $bucket}]} {$i <= $xh / $bucket} {incr i} {
+                    for {set j [expr {$yl / $bucket}]} {$j <= $yh / $bucket} {incr j} {
+                        if {![dict exists $index "$layer $i $j"]} continue
+                        foreach trunk [dict get $index "$layer $i $j"] {
+                            lassign $trunk owner trunk_box
+                            if {[box_distance $box $trunk_box] < [dict get $spacing $layer]} {
+                                dict set found $net "$layer $trunk_box" [list $layer $trunk_box]
+                            }
+                        }
+                    }
+                }
+            }
+        }
+    }
+    return $found
+}
+# the given trunks with a wire on Metal4 or Metal5 nearer than double spacing to another net's metal, any
+# other trunk's included
+proc clashing_trunks {nets} {
+    set tech [ord::get_db_tech]
+    set bucket [ord::microns_to_dbu 10.0]
+    set spacing {}
+    foreach layer {Metal4 Metal5} { dict set spacing $layer [expr {2 * [[$tech findLayer $layer] getSpacing]}] }
+    set index {}
+    set mine {}
+    foreach net $nets {
+        dict set mine $net 1
+        foreach shape [net_shapes $net] {
+            lassign $shape type layer box
+            if {$type ne "wire" || ![dict exists $spacing $layer]} continue
+            set grow [dict get $spacing $layer]
+            lassign $box xl yl xh yh
+            for {set i [expr {($xl - $grow) / $bucket}]} {$i <= ($xh + $grow) / $bucket} {incr i} {
+                for {set j [expr {($yl - $grow) / $bucket}]} {$j <= ($yh + $grow) / $bucket} {incr j} {
+                    dict lappend index "$layer $i $j" [list $net $box]
+                }
+            }
+        }
+    }
+    set found {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [dict exists $mine $net] || [$net getWire] eq "NULL"} continue
+        foreach shape [net_shapes $net] {
+            set entries [expr {[lindex $shape 0] eq "via" ? [lindex $shape 4] : [list [lrange $shape 1 2]]}]
+            foreach entry $entries {
+                lassign $entry layer box
+                if {![dict exists $spacing $layer]} continue
+                lassign $box xl yl xh yh
+                for {set i [expr {$xl / $bucket}]} {$i <= $xh / $bucket} {incr i} {
+                    for {set j [expr {$yl / $bucket}]} {$j <= $yh / $bucket} {incr j} {
+                        if {![dict exists $index "$layer $i $j"]} continue
+                        foreach trunk [dict get $index "$layer $i $j"] {
+                            lassign $trunk owner trunk_box
+                            if {[box_distance $box $trunk_box] < [dict get $spacing $layer]} {
+                                dict set found $owner [$net getName] 1
+                            }
+                        }
+                    }
+                }
+            }
+        }
+    }
+    return $found
+}
+# wire layers of the given trunks and leaves: trunks with segments on Metal2 or Metal3, leaves with
+# segments on Metal4 or Metal5
+proc off_layers {nets} {
+    set found {}
+    foreach net $nets {
+        if {[$net getWire] eq "NULL"} continue
+        set layers [segment_layers $net]
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            if {"Metal2" in $layers || "Metal3" in $layers} { lappend found $net }
+        } elseif {"Metal4" in $layers || "Metal5" in $layers} {
+            lappend found $net
+        }
+    }
+    return $found
+}
+set trunks {}
+set leaves {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    if {[$net getNonDefaultRule] ne "NULL"} { lappend trunks $net } elseif {[$net getSigType] eq "CLOCK"} { lappend leaves $net }
+}
+
+if {$pass eq "trunk"} {
+    # A trunk routed alone on Metal4 and Metal5 can break the antenna rule on Metal4: on f6s, the trimmed
+    # trunk clknet_3_3_0_clk_regs ran 330 um on Metal4 into its buf_4's input (ratio 441, limit 200), and
+    # the router joined both diodes that repair_antennas placed beside the pin on Metal5, above the run,
+    # where they do not count. It can also come too near another trunk: clknet_3_2_0_clk_regs reached its
+    # pin by a Metal4 jog 0.08 um from the trunk clknet_5_8_0_clk_regs (a trial of this pass on f6s). So
+    # each trunk's old wires are kept aside while it is routed, and a trunk
+    # that then breaks the antenna rule or lies nearer than double spacing to another net on Metal4 or
+    # Metal5 gets them back, as the diode pass routed them.
+    set low_trunks [off_layers $trunks]
+    puts "trunks with wires on Metal2 or Metal3: [llength $low_trunks] ([names $low_trunks])"
+    set cleared {}
+    set kept {}
+    if {[llength $low_trunks] > 0} {
+        set pins {}
+        foreach net $low_trunks { lappend pins {*}[$net getITerms] }
+        lappend cleared {*}[clear_beside $pins]
+        set old {}
+        foreach net $low_trunks {
+            set wire [$net getWire]
+            $wire detach
+            dict set old $net $wire
+        }
+        route_only $low_trunks Metal4-Metal5 3 $reports/5_3_eco_tidy_trunk_drc.rpt
+        set clashes [clashing_trunks [lmap net $low_trunks {expr {[$net getWire] eq "NULL" ? [continue] : $net}}]]
+        dict for {net others} $clashes {
+            puts "[$net getName] routed alone lies nearer than double spacing to [join [dict keys $others] {, }]"
+        }
+        foreach net $low_trunks {
+            if {[$net getWire] ne "NULL" && ![dict exists $clashes $net] && [check_antennas -net [$net getName]] == 0} {
+                odb::dbWire_destroy [dict get $old $net]
+            } else {
+                if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+                [dict get $old $net] attach $net
+                lappend kept $net
+            }
+        }
+        puts "trunks that keep their old wires (antenna rule, spacing, or unrouted alone): [llength $kept] ([names $kept])"
+        puts "after the pass: trunks with wires on Metal2 or Metal3: [names [off_layers $low_trunks]]"
+    }
+    set cleared [lsort -unique $cleared]
+    puts "nets cleared beside the trunks' pins, routed in the leaf and space passes: [llength $cleared] ([names $cleared])"
+    set channel [open $results/5_3_eco_tidy_nets.tcl w]
+    puts $channel "# generated by flow/eco_tidy.tcl (ECO_TIDY_PASS=trunk): the nets that it cleared"
+    puts $channel "set cleared_names [list [lmap net $cleared {$net getName}]]"
+    close $channel
+    puts "nets with antenna violations after the trunk pass: [check_antennas -report_file $reports/5_3_eco_tidy_antennas.rpt]"
+    save_stage 5_3_eco_tidy.odb
+
+} else {
+    source $results/5_3_eco_tidy_nets.tcl
+    set cleared [lmap name $cleared_names {$block findNet $name}]
+    set high_leaves [off_layers $leaves]
+    puts "leaves with wires on Metal4 or Metal5: [llength $high_leaves] ([names $high_leaves])"
+    set routed_leaves $high_leaves
+    set signals {}
+    foreach net $cleared {
+        if {[$net getSigType] eq "CLOCK"} { lappend routed_leaves $net } else { lappend signals $net }
+    }
+    set routed_leaves [lsort -unique $routed_leaves]
+    # A net of a macro pin lost its wires in the trunk pass's call on f6s (a tie cell's net on a BIST pin of
+    # u_fft.u_bank0), so every net left without wires is routed here too.
+    set lost [lmap net [unrouted] {expr {$net in $cleared ? [continue] : $net}}]
+    set near [corner_neighbours]
+    set movable {}
+    set fixed {}
+    dict for {net boxes} $near {
+        if {[llength [$net getBTerms]] > 0 || [$net getSigType] eq "CLOCK"} { lappend fixed $net } else { lappend movable $net }
+    }
+    puts "leaves routed again: [llength $routed_leaves]; signal nets cleared in the trunk pass: [llength $signals];\
+        other nets without wires: [llength $lost] ([names $lost])"
+    puts "signal nets within double spacing of a trunk wire on Metal4 or Metal5: [llength $movable] ([names $movable]);\
+        left alone (ports or clock nets): [llength $fixed] ([names $fixed])"
+
+    # The leaves are routed over guides moved down from Metal4 and Metal5, as in the signal pass. The router
+    # still went up to Metal4 over them, and a highest routing layer below the trunks' stops it before it
+    # starts (DRT-0415, a net already has routes), so each leaf wire on Metal4 or Metal5 is covered by an
+    # obstruction, 1 um wider than it on each side, while they are routed. Obstructions over the leaves'
+    # whole guides kept the router from reaching two clock buffers' outputs (DRT-1231, a trial of the stage
+    # on f6). Each trunk wire that a signal net comes nearer to than double spacing is covered by an
+    # obstruction grown by its layer's spacing, so that the net's metal, kept a spacing from it, lies at
+    # least double spacing from the trunk, at a corner too; the router keeps the trunks' double spacing
+    # along a run but not at a corner. Leaves and signal nets are routed in one call: routed in passes of
+    # their own, leaves first, two signal nets were left shorted to leaves on Metal2 (a trial on f6s).
+    set obstructions {}
+    set margin [ord::microns_to_dbu 1.0]
+    foreach net $high_leaves {
+        foreach shape [net_shapes $net] {
+            lassign $shape type layer box width
+            if {$type ne "wire" || $layer ni {Metal4 Metal5}} continue
+            lassign $box xl yl xh yh
+            if {max($xh - $xl, $yh - $yl) <= $width} continue
+            lappend obstructions [odb::dbObstruction_create $block [$tech findLayer $layer] \
+                [expr {$xl - $margin}] [expr {$yl - $margin}] [expr {$xh + $margin}] [expr {$yh + $margin}]]
+        }
+    }
+    set leaf_obstructions [llength $obstructions]
+    foreach net $movable {
+        foreach entry [dict values [dict get $near $net]] {
+            lassign $entry name box
+            set layer [$tech findLayer $name]
+            set grow [$layer getSpacing]
+            lassign $box xl yl xh yh
+            lappend obstructions [odb::dbObstruction_create $block $layer [expr {$xl - $grow}] [expr {$yl - $grow}] \
+                [expr {$xh + $grow}] [expr {$yh + $grow}]]
+        }
+    }
+    puts "obstructions: $leaf_obstructions over leaf wires, [expr {[llength $obstructions] - $leaf_obstructions}] over trunk wires"
+    set chosen [lsort -unique [concat $routed_leaves $signals $movable $lost]]
+    foreach net $chosen {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    foreach net $routed_leaves {
+        foreach guide [$net getGuides] {
+            set level [[$guide getLayer] getRoutingLevel]
+            if {$level < 4} continue
+            set lower [$tech findLayer [expr {$level == 4 ? "Metal2" : "Metal3"}]]
+            set via [$tech findLayer [expr {$level == 4 ? "Metal3" : "Metal2"}]]
+            odb::dbGuide_create $net $lower $via [$guide getBox] 0
+            odb::dbGuide_destroy $guide
+        }
+    }
+    if {[llength $chosen] > 0} {
+        route_only $chosen Metal2-Metal5 6 $reports/5_3_eco_tidy_leaf_drc.rpt
+    }
+    foreach obstruction $obstructions { odb::dbObstruction_destroy $obstruction }
+    set left [off_layers $routed_leaves]
+    puts "after the pass: leaves with wires on Metal4 or Metal5: [llength $left] ([names $left])"
+    set still [corner_neighbours]
+    puts "after the pass: [dict size $still] nets within double spacing of a trunk wire ([names [dict keys $still]])"
+    puts "nets with antenna violations after the leaf pass: [check_antennas -report_file $reports/5_3_eco_leaf_antennas.rpt]"
+    set left [unrouted]
+    if {[llength $left] > 0 || ![design_is_routed]} { error "design has unrouted nets: [names $left]" }
+    report_design_area
+    save_stage 5_3_eco_leaf.odb
+}

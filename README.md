@@ -8,15 +8,15 @@ The specification is `doc/spec.rst` with `doc/interface.rst`; the integration no
 
 ## Status
 
-The delivered layout is run f6s: the flow of run f6 (commit 05cc914) and the ECO stage of this commit on its routed database, built by `make signoff` on a clean clone (`runs/r15_eco_passes.rst`). **`signoff run signoff/chirp_acq_eco.toml --record` gives SIGNOFF PASS on f6s** (30 checks, out folder `build/signoff/chirp_acq_eco_record`, recorded in `runs/signoff.csv`): setup, hold, slew, capacitance and fanout in both modes at the slow, typical and fast corners, DRC, LVS, antennas, IR drop, equivalence, crossings, the frozen logic, ports and pins of f6, the bench on RTL and netlists, coverage and mutants. The ECO stage now routes the clock trunks first and alone, so that they reach their pins by via stacks, then the other nets in passes of their own; it feeds the macro clock pins for the plan's lead and trims the feeds against the skew on the extracted layout. All nine macros now lie within the lead of 0.1 to 0.3 ns (f6e: 7 outside), and clk skew, port registers and clock slew pass. One own check still misses, so release 1.0 is not declared: the clock-trunk report has 70 findings (f6e: 1,545), from three trunks routed among the other nets, trunk corners nearer than double spacing to other nets, and leaf wires on Metal4. `signoff/pending` lists each open item with its figure and cause. The RTL and the outline (2,205.63 x 1,470.42 um) are frozen.
+The delivered layout is run f6s: the flow of run f6 (commit 05cc914) and the ECO stage of this commit on its routed database, built by `make signoff` on a clean clone ("ECO stage on run f6 in five passes: run f6s" in `runs/`). **`signoff run signoff/chirp_acq_eco.toml --record` gives SIGNOFF PASS on f6s** (30 checks, out folder `build/signoff/chirp_acq_eco_record`, recorded in `runs/signoff.csv`): setup, hold, slew, capacitance and fanout in both modes at the slow, typical and fast corners, DRC, LVS, antennas, IR drop, equivalence, crossings, the frozen logic, ports and pins of f6, the bench on RTL and netlists, coverage and mutants. The ECO stage now routes the clock trunks first and alone, so that they reach their pins by via stacks, then the other nets in passes of their own; it feeds the macro clock pins for the plan's lead and trims the feeds against the skew on the extracted layout. All nine macros now lie within the lead of 0.1 to 0.3 ns (f6e: 7 outside), and clk skew, port registers and clock slew pass. One own check still misses, so release 1.0 is not declared: the clock-trunk report has 70 findings (f6e: 1,545), from three trunks routed among the other nets, trunk corners nearer than double spacing to other nets, and leaf wires on Metal4. `signoff/pending` lists each open item with its figure and cause. The RTL and the outline (2,205.63 x 1,470.42 um) are frozen.
 
-The clean clone was laid at commit 9173e75; its `make final` rebuilt f6's flow byte for byte (routed and final databases, netlist and DEF equal to the earlier build of f6), and `make signoff` after each later commit resumed the ECO stage from the pass whose script had changed; its own sign-off read SIGNOFF PASS (31 checks, the record within 2%), and it failed only on the clock-trunk report. After the last one, the stamp of the routing passes' script was set by hand to its new content, since that commit changed only a comment and a log message there; the diode and port passes ran again from their own changed scripts (`runs/r15_eco_passes.rst`).
+The clean clone was laid at commit 9173e75; its `make final` rebuilt f6's flow byte for byte (routed and final databases, netlist and DEF equal to the earlier build of f6), and `make signoff` after each later commit resumed the ECO stage from the pass whose script had changed; its own sign-off read SIGNOFF PASS (31 checks, the record within 2%), and it failed only on the clock-trunk report. After the last one, the stamp of the routing passes' script was set by hand to its new content, since that commit changed only a comment and a log message there; the diode and port passes ran again from their own changed scripts ("ECO stage on run f6 in five passes: run f6s" in `runs/`).
 
 | area | state |
 |---|---|
 | RTL | frozen at `CANDIDATES` = 4; the bench also runs at K = 8 for the report latency |
 | testbench | 12 runs on RTL and netlists, all pass; lines 99.8%, branches 98.2%; mutants 90% and 85% caught; survivors 7, 8, 28, 98, 102 and 109 listed with reasons, none proved |
-| flow | synthesis to GDS, about 1 h 15 min at 8 threads, then the ECO stage on the routed database in five passes (about 1 h 20 min) and the hand-off views of its result |
+| flow | synthesis to GDS, about 1 h 15 min at 8 threads, then the ECO stage on the routed database in nine passes (about 1 h 50 min) and the hand-off views of its result |
 | own checks | floorplan (28 items), four-state reset, scan shift, clock skew, clock slew, port registers, macro clock lead, clock-trunk report, abstract, timing views, run-time kit and keep-out power, each seen failing on a planted fault or on the layout |
 
 ## Targets and results
@@ -81,4 +81,4 @@ The project needs the installed tools of the machine, which no package registry 
 | `make handoff` | the flow to GDS, LEF, Liberty at three corners, netlist, SPEF and SDC in `build/flow/results` |
 | `make signoff` | the whole flow to GDS, the ECO stage, the hand-off views of its result, `signoff run signoff/chirp_acq_eco.toml` and every own check; fails if any one failed (f6s: sign-off passes, the trunk report fails) |
 | `make signed-picture`, `make signed-views` | the three layout pictures in `doc/` and the committed views in `signoff/views`, from the ECO build |
-| `make eco` | the ECO stage on the routed database in five passes, each saving its database so that make resumes at the pass whose script changed, and the hand-off views of its result, in `build/flow/eco` (`runs/r15_eco_passes.rst`) |
+| `make eco` | the ECO stage on the routed database in nine passes, each saving its database so that make resumes at the pass whose script changed, and the hand-off views of its result, in `build/flow/eco` ("ECO stage on run f6 in five passes: run f6s" in `runs/`) |
