@@ -5,23 +5,23 @@ Release 1.0 (draft)
 -------------------
 
 This is a draft of release 1.0 of ``chirp_acq``, the preamble acquisition
-engine, for chip integration. Its views are built from run f6s, the ECO stage
-on the routed database of run f6 (the flow of commit 05cc914), in
-``build/flow/eco``, which is the final routed database. Its sign-off with
-``signoff/chirp_acq_eco.toml``, out folder ``build/signoff/chirp_acq_eco_record``,
-passed every check, and the recording run added its figures to
-``runs/signoff.csv``. The project's clock-trunk report still misses on it
-(70 findings), so the release remains a draft. The miss is listed in the
-integration notes (Open items). The committed views in ``signoff/views`` are
-those of run f6s, and the sign-off check ``rebuilt`` found them equal to the
-ones the run built.
+engine, for chip integration. Its views are built from run f6t, the ECO stage
+with its tidy passes on the routed database of run f6 (the flow of commit
+05cc914), in ``build/flow/eco``, which is the final routed database. Its
+sign-off with ``signoff/chirp_acq_eco.toml``, out folder
+``build/signoff/chirp_acq_eco_record``, passed every check, and the recording
+run added its figures to ``runs/signoff.csv``. The project's clock-trunk
+report still misses on it (21 findings), so the release remains a draft. The
+miss is listed in the integration notes (Open items). The committed views in
+``signoff/views`` are those of run f6t, and the sign-off check ``rebuilt``
+found them equal to the ones the run built.
 
 Deliverables
 ------------
 
 ``make signoff`` writes the delivered results to ``build/flow/eco/results``
 (``RESULTS``), and the flow's own to ``build/flow/results``. The sizes are
-those of run f6s.
+those of run f6t.
 
 .. list-table::
    :header-rows: 1
@@ -29,11 +29,11 @@ those of run f6s.
    * - deliverable
      - file
      - built by
-     - size, run f6s
+     - size, run f6t
    * - routed layout
      - ``RESULTS/6_final.gds``
      - ``make eco``
-     - 66,660,858 bytes
+     - 66,668,354 bytes
    * - abstract
      - ``signoff/views/chirp_acq.lef``, from ``RESULTS/chirp_acq.lef``
      - ``make eco``, ``make signed-views``
@@ -56,7 +56,7 @@ those of run f6s.
      - ``RESULTS/6_final_slow.spef``, ``6_final_typ.spef``,
        ``6_final_fast.spef``
      - ``make eco``
-     - 58,569,666, 58,580,238 and 58,605,430 bytes
+     - 58,579,878, 58,590,423 and 58,615,608 bytes
    * - constraints, every mode and corner
      - ``constraints/chirp_acq.sdc``
      - committed
@@ -80,7 +80,7 @@ those of run f6s.
    * - clock-trunk report
      - ``build/flow/eco/reports/clock_trunk.rpt``
      - ``make signoff``
-     - 70 findings, 9,536 bytes
+     - 21 findings, 3,313 bytes
    * - specification, interface specification, integration notes
      - ``doc/spec.rst``, ``doc/interface.rst``, ``doc/integration.rst``
      - committed
@@ -95,13 +95,15 @@ Acceptance
 ----------
 
 The release is complete when sign-off passes with the derate and the
-transition limits applied and the clock-trunk report is empty. Run f6s meets
+transition limits applied and the clock-trunk report is empty. Run f6t meets
 the first condition. Sign-off passes, and setup and hold are met in both modes
-at every corner, with a worst slack of +0.028 ns for setup and +0.047 ns for
+at every corner, with a worst slack of +0.030 ns for setup and +0.047 ns for
 hold, and all nine macros keep the plan's clock lead. Its clock-trunk report
-has 70 findings (f6e: 1,545), so the release is not complete.
+has 21 findings (f6s: 70, f6e: 1,545), so the release is not complete: each
+class stands in the integration notes (Open items) and in
+``signoff/pending`` with its cause and the attempts made.
 
-.. list-table:: Checks of the views and the kit, run f6s
+.. list-table:: Checks of the views and the kit, run f6t
    :header-rows: 1
 
    * - check
@@ -114,14 +116,17 @@ has 70 findings (f6e: 1,545), so the release is not complete.
      - pass
    * - ``make check-kit-bad``
      - fails on all six planted loosenings, as it must
-   * - sign-off ``rebuilt``, committed views against those of run f6s
+   * - sign-off ``rebuilt``, committed views against those of run f6t
      - the abstract and both Liberty views equal
 
 ``make signoff`` from a clean checkout rebuilt run f6 with every recorded
 figure within 2% (commit 8facd7b, before the ECO stage joined the target).
-Run f6s was built on a clean clone: its ``make final`` rebuilt f6 byte for
-byte, and ``make signoff`` built the five-pass ECO stage over it, resumed
-after each later commit from the pass whose script changed
-("ECO stage on run f6 in five passes: run f6s" (run records)). Its recording sign-off read SIGNOFF PASS.
-Not yet run on this release: ``signoff run --release``, the views' check on the typical view, and the flat timing of the
-block inside the chip.
+An uninterrupted ``make signoff`` of run f6s (commit 9d1d70f) on a fresh
+clone rebuilt f6s's routed database, netlist, DEF and abstract byte for byte
+in 183 minutes; its sign-off read SIGNOFF PASS with the record within 2%, and
+only the clock-trunk report failed. Run f6t was built on the clean clone of
+f6s, resumed at the tidy passes (the run record "ECO tidy passes on run f6s:
+run f6t"); no uninterrupted run of it has been made. Not yet run on this
+release: ``signoff run --release``, which by its help bars any open item and so cannot
+pass while ``signoff/pending`` holds rows, the views' check on the typical
+view, and the flat timing of the block inside the chip.

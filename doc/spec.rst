@@ -754,7 +754,7 @@ under 0.02 ns. The nets that a trial alters are estimated with Metal4's own
 resistance, which lay within 0.1 ns of the extraction on twelve tree nets of
 run f6.
 
-The stage routes in nine passes, each in an OpenROAD session of its own,
+The stage routes in seven passes, each in an OpenROAD session of its own,
 since a second routing call in one session ran about twelve times slower.
 The trunks go first and alone, with Metal4 as the lowest routing layer, so
 the router reaches each trunk pin by a stack of vias from Metal1 to Metal4.
@@ -775,20 +775,19 @@ gives that pin's buffer the next slower master, keeping the macro's lead at
 estimates, which read 0.045 ns under the extraction. The fourth pass then
 routes the other nets that got a diode and the nets of the changed cells.
 
-Four tidy passes follow. The fifth routes again, alone with Metal4 as the
+Two tidy passes follow. The fifth routes again, alone with Metal4 as the
 lowest layer, each trunk that the fourth left with wires on Metal2 or
 Metal3, after clearing the signal nets beside its pins; a trunk that then
-breaks the antenna rule keeps its earlier wires, since the router joins
-the diodes placed for it above the Metal4 run that they should protect.
-The sixth and seventh route the leaves with wires on Metal4 or Metal5 alone,
-with obstructions over those wires, since the router has no layer range for
-one net and refuses a highest routing layer below the trunks' wires
-(DRT-0415); the seventh repeats this for the leaves that went up elsewhere,
-with both rounds' obstructions. The eighth routes the cleared signal nets
-and the signal nets nearer than double spacing to a trunk wire on Metal4 or
-Metal5, with an obstruction over each such trunk wire grown by the layer's
-spacing, since the router keeps the trunks' double spacing along a run but
-not at a corner, and any net that an earlier pass left without wires.
+breaks the antenna rule, or comes nearer than double spacing to another
+net, keeps its earlier wires, since the router joins the diodes placed for
+it above the Metal4 run that they should protect. The sixth routes, in one
+call, the leaves with wires on Metal4 or Metal5 under obstructions over
+those wires, since the router has no layer range for one net and refuses a
+highest routing layer below the trunks' wires (DRT-0415); the cleared signal
+nets; and the signal nets nearer than double spacing to a trunk wire on
+Metal4 or Metal5, with an obstruction over each such trunk wire grown by the
+layer's spacing, since the router keeps the trunks' double spacing along a
+run but not at a corner.
 
 The last routes the trunks from the ``clk`` and ``pclk`` ports again, alone,
 since a later pass that read the ``pclk`` trunk back dropped the Metal4 run

@@ -9,10 +9,10 @@ start = "build/flow/results/6_final.odb"
 keep = ["logic", "ports", "pins", "pin_order", "outline"]
 reason = "the ECO changes only clock leaf and macro clock feeds, buffer sizes, slew buffers and diodes on the routed layout"
 
-# The stage adds few cells and removes none (run f6s: one slew buffer added, the 28 antenna diodes not
+# The stage adds few cells and removes none (run f6t: one slew buffer added, the 28 antenna diodes not
 # counted by sign-off, 13 cells resized). Every one of the 953 trunks is routed again by design, and so
 # are the signal nets with metal within 0.6 um of a trunk pin (8,525 on run f6e's layout), which make room
-# for the trunks' via stacks (9,210 nets rerouted on f6s). The other nets that it did not alter keep their
+# for the trunks' via stacks (9,219 nets rerouted on f6t). The other nets that it did not alter keep their
 # wires.
 [[goal]]
 figure = "cells_added"
