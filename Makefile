@@ -177,3 +177,7 @@ signed-picture: eco
 
 signed-views: eco
 	$(ECO_MAKE) update-views lef-view
+	rm -f $(ECO_BUILD)/reports/clock_trunk.rpt
+	-$(ECO_MAKE) clock-trunk
+	test -s $(ECO_BUILD)/reports/clock_trunk.rpt
+	cp $(ECO_BUILD)/reports/clock_trunk.rpt doc/clock_trunk.rpt

@@ -78,9 +78,9 @@ those of run f6t.
      - ``make pin-table``
      - 193 pins
    * - clock-trunk report
-     - ``build/flow/eco/reports/clock_trunk.rpt``
-     - ``make signoff``
-     - 21 findings, 3,313 bytes
+     - ``doc/clock_trunk.rpt``, from ``build/flow/eco/reports/clock_trunk.rpt``
+     - ``make signoff`` (``make clock-trunk``), ``make signed-views``
+     - 21 findings, 3,427 bytes
    * - specification, interface specification, integration notes
      - ``doc/spec.rst``, ``doc/interface.rst``, ``doc/integration.rst``
      - committed
@@ -118,6 +118,9 @@ class stands in the integration notes (Open items) and in
      - fails on all six planted loosenings, as it must
    * - sign-off ``rebuilt``, committed views against those of run f6t
      - the abstract and both Liberty views equal
+   * - sign-off ``rebuilt``, committed clock-trunk report against the one
+       rebuilt from f6t (``--only rebuilt``)
+     - equal; fails on a copy with its last line taken out, as it must
 
 ``make signoff`` from a clean checkout rebuilt run f6 with every recorded
 figure within 2% (commit 8facd7b, before the ECO stage joined the target).

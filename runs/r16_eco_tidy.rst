@@ -253,3 +253,15 @@ the recorded ones, and of the project's checks only the clock-trunk report
 failed (70 findings), so ``make signoff`` ended with an error. No
 uninterrupted run of this commit's stage, with the tidy passes, has been
 made.
+
+The committed clock-trunk report
+--------------------------------
+
+``make signed-views`` now also copies the report that ``make clock-trunk``
+writes from the ECO build to ``doc/clock_trunk.rpt``, and
+``signoff/chirp_acq_eco.toml`` compares the two under ``rebuilt``. On f6t,
+``signoff run signoff/chirp_acq_eco.toml --only rebuilt`` passed (4 of 4
+items), and failed on a copy of the committed report with its last line
+taken out (``doc/clock_trunk.rpt: differs from
+build/flow/eco/reports/clock_trunk.rpt``). The full sign-off runs above ran
+before this entry was added.

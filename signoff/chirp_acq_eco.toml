@@ -25,3 +25,8 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 10500
+
+# the committed clock-trunk report against the one that make clock-trunk writes from the same layout
+[[rebuilt]]
+committed = "doc/clock_trunk.rpt"
+built = "build/flow/eco/reports/clock_trunk.rpt"

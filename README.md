@@ -80,5 +80,5 @@ The project needs the installed tools of the machine, which no package registry 
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make handoff` | the flow to GDS, LEF, Liberty at three corners, netlist, SPEF and SDC in `build/flow/results` |
 | `make signoff` | the whole flow to GDS, the ECO stage, the hand-off views of its result, `signoff run signoff/chirp_acq_eco.toml` and every own check; fails if any one failed (f6t: sign-off passes, the trunk report fails) |
-| `make signed-picture`, `make signed-views` | the three layout pictures in `doc/` and the committed views in `signoff/views`, from the ECO build |
+| `make signed-picture`, `make signed-views` | the three layout pictures in `doc/`, the committed views in `signoff/views` and the committed clock-trunk report `doc/clock_trunk.rpt`, from the ECO build |
 | `make eco` | the ECO stage on the routed database in seven passes, each saving its database so that make resumes at the pass whose script changed, and the hand-off views of its result, in `build/flow/eco` ("ECO stage on run f6 in five passes: run f6s" in `runs/`) |
