@@ -133,3 +133,39 @@ run f6t"); no uninterrupted run of it has been made. Not yet run on this
 release: ``signoff run --release``, which by its help bars any open item and so cannot
 pass while ``signoff/pending`` holds rows, the views' check on the typical
 view, and the flat timing of the block inside the chip.
+
+Open items
+----------
+
+Each item stands in ``signoff/pending``, where it has its figure, cause and
+attempts, and in the integration notes (Open items).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - best figure, run
+     - cause
+   * - clock-trunk report not empty
+     - 21 findings, run f6t (f6s: 70, f6e: 1,545)
+     - 4 trunk wires on Metal3 on the two trunks into the trimmed macro clock
+       buffers, which keep the diode pass's wires: routed alone on Metal4 and
+       Metal5, one broke the antenna rule on Metal4 (ratio 441 against 200;
+       the router joined its diodes on Metal5) and the other came 0.08 um
+       from another trunk. 16 leaf wires on Metal4 and Metal5 on 13 leaves:
+       the router has no layer range for one net, refuses a highest layer
+       below the trunks' wires (DRT-0415), and under obstructions over their
+       earlier wires took 32 such leaves to 13. One signal net 0.355 um from
+       a trunk wire next to its flop's pin
+   * - ECO stage not incremental
+     - 9,219 nets rerouted, run f6t (sign-off ``frozen``)
+     - the router rewrites routed trunks that it reads back and once dropped
+       the Metal4 run from the ``pclk`` pin, so every trunk is routed again,
+       alone, and the signal nets beside trunk pins with it
+   * - mutant survivor 98, and survivors 7, 8, 28, 102 and 109
+     - 6 survivors listed, none proved; mutants caught 90% and 85% against
+       85% and 70%
+     - not visible at the ports (verification plan, Limits of the bench)
+   * - release 1.0
+     - not declared
+     - the clock-trunk report above; ``signoff run --release`` not run

@@ -82,3 +82,5 @@ The project needs the installed tools of the machine, which no package registry 
 | `make signoff` | the whole flow to GDS, the ECO stage, the hand-off views of its result, `signoff run signoff/chirp_acq_eco.toml` and every own check; fails if any one failed (f6t: sign-off passes, the trunk report fails) |
 | `make signed-picture`, `make signed-views` | the three layout pictures in `doc/`, the committed views in `signoff/views` and the committed clock-trunk report `doc/clock_trunk.rpt`, from the ECO build |
 | `make eco` | the ECO stage on the routed database in seven passes, each saving its database so that make resumes at the pass whose script changed, and the hand-off views of its result, in `build/flow/eco` ("ECO stage on run f6 in five passes: run f6s" in `runs/`) |
+
+The delivered results of run f6t lie in `build/flow/eco/results` after `make signoff` or `make eco`: the routed GDS `6_final.gds` (66,668,354 bytes), the netlist `6_final.v` without filler cells (6,869,104 bytes), the parasitics `6_final_slow.spef`, `6_final_typ.spef` and `6_final_fast.spef` (58,579,878, 58,590,423 and 58,615,608 bytes), the abstract `chirp_acq.lef` and the timing views `chirp_acq_slow.lib` and `chirp_acq_fast.lib`, which are also committed in `signoff/views`. The release notes list every deliverable and where it lies.
