@@ -35,7 +35,8 @@ What the trials found
 ---------------------
 
 The trials ran on the databases of f6s on the clean clone of the previous
-record, from the working copies of ``flow/eco_tidy.tcl`` named below.
+record, from earlier working copies of ``flow/eco_tidy.tcl``; the first trial
+ran on a copy of f6s's databases in the main checkout's build.
 
 .. list-table::
    :header-rows: 1
