@@ -265,4 +265,7 @@ writes from the ECO build to ``doc/clock_trunk.rpt``, and
 items), and failed on a copy of the committed report with its last line
 taken out (``doc/clock_trunk.rpt: differs from
 build/flow/eco/reports/clock_trunk.rpt``). The full sign-off runs above ran
-before this entry was added.
+before this entry was added; a full run of commit ff980ac's configuration on
+the same build afterwards (``signoff run signoff/chirp_acq_eco.toml``, out
+folder ``build/signoff/chirp_acq_eco_final``) read ``SIGNOFF PASS
+chirp_acq_eco: 31 passed``, ``rebuilt`` 4 of 4 and ``record`` within 2%.

@@ -8,7 +8,7 @@ The specification is `doc/spec.rst` with `doc/interface.rst`; the integration no
 
 ## Status
 
-The delivered layout is run f6t: the flow of run f6 (commit 05cc914) and the ECO stage of this commit on its routed database, built on a clean clone ("ECO tidy passes on run f6s: run f6t" in `runs/`). **`signoff run signoff/chirp_acq_eco.toml --record` gives SIGNOFF PASS on f6t** (30 checks, out folder `build/signoff/chirp_acq_eco_record`, recorded in `runs/signoff.csv`): setup, hold, slew, capacitance and fanout in both modes at the slow, typical and fast corners, DRC, LVS, antennas, IR drop, equivalence, crossings, the frozen logic, ports and pins of f6, the bench on RTL and netlists, coverage and mutants. The ECO stage routes the clock trunks first and alone, so that they reach their pins by via stacks, then the other nets in passes of their own; it feeds the macro clock pins for the plan's lead and trims the feeds against the skew on the extracted layout; two tidy passes then route again the trunks left on Metal2 and Metal3 and the leaves left on Metal4 and Metal5, and keep signal nets from the trunks' corners. All nine macros lie within the lead of 0.1 to 0.3 ns, and clk skew, port registers and clock slew pass. One own check still misses, so release 1.0 is not declared: the clock-trunk report has 21 findings (f6s: 70, f6e: 1,545): 4 trunk wires on Metal3 on the two trunks into the trimmed macro clock buffers, which keep their earlier wires since routed alone one broke the antenna rule and the other came 0.08 um from another trunk, 16 leaf wires on Metal4 and Metal5 on 13 leaves, and one signal net 0.355 um from a trunk wire next to its flop's pin. `signoff/pending` lists each open item with its figure and cause. The RTL and the outline (2,205.63 x 1,470.42 um) are frozen.
+The delivered layout is run f6t: the flow of run f6 (commit 05cc914) and the ECO stage of this commit on its routed database, built on a clean clone ("ECO tidy passes on run f6s: run f6t" in `runs/`). **`signoff run signoff/chirp_acq_eco.toml --record` gives SIGNOFF PASS on f6t** (30 checks, out folder `build/signoff/chirp_acq_eco_record`, recorded in `runs/signoff.csv`): setup, hold, slew, capacitance and fanout in both modes at the slow, typical and fast corners, DRC, LVS, antennas, IR drop, equivalence, crossings, the frozen logic, ports and pins of f6, the bench on RTL and netlists, coverage and mutants. The ECO stage routes the clock trunks first and alone, so that they reach their pins by via stacks, then the other nets in passes of their own; it feeds the macro clock pins for the plan's lead and trims the feeds against the skew on the extracted layout; two tidy passes then route again the trunks left on Metal2 and Metal3 and the leaves left on Metal4 and Metal5, and keep signal nets from the trunks' corners. All nine macros lie within the lead of 0.1 to 0.3 ns, and clk skew, port registers and clock slew pass. One own check still misses, so release 1.0 is not declared: the clock-trunk report has 21 findings (f6s: 70, f6e: 1,545): 4 trunk wires on Metal3 on the two trunks into the trimmed macro clock buffers, which keep their earlier wires since routed alone one broke the antenna rule and the other came 0.08 um from another trunk, 16 leaf wires on Metal4 and Metal5 on 13 leaves, and one signal net 0.355 um from a trunk wire next to its flop's pin. A later full sign-off of the same build with the committed clock-trunk report under `rebuilt` read SIGNOFF PASS (31 checks, the record within 2%). `signoff/pending` lists each open item with its figure and cause. The RTL and the outline (2,205.63 x 1,470.42 um) are frozen.
 
 The clean clone was laid at commit 9173e75; its `make final` rebuilt f6's flow byte for byte, and its `make signoff` after later commits resumed the ECO stage from the pass whose script had changed, last at commit d94ba1d from the tidy passes. An uninterrupted `make signoff` of f6s (commit 9d1d70f) on a fresh clone took 183 minutes at eight threads and rebuilt f6s's routed ECO database, netlist, DEF and abstract byte for byte; its sign-off read SIGNOFF PASS (31 checks, the record within 2%), and only the clock-trunk report failed. No uninterrupted run of f6t's stage has been made.
 
