@@ -87,6 +87,16 @@ ran on a copy of f6s's databases in the main checkout's build.
        not single it out among the read-back markers. A trunk that comes
        nearer than double spacing to another net now keeps its earlier
        wires
+   * - after f6t: leaves under Metal4 and Metal5 obstructions over their
+       whole guides, less 1.5 um round every pin of their cells (a working
+       copy of the leaf pass, on f6t's trunk-pass database, in a build
+       folder of its own)
+     - no DRT-1231 this time; 32 leaves with such wires down to 8, and the
+       clock-trunk report run on that pass's database read 17 findings (12
+       leaf wires on 8 leaves, the same 4 trunk wires and one corner). The
+       router's markers there held only the phantom ones and those of the
+       obstructions against fixed metal. Not built further nor signed off;
+       not in this commit's stage
    * - signal nets beside trunk corners, under obstructions grown by the
        layer's spacing
      - 14 nets nearer than double spacing to a trunk wire down to one,
