@@ -8,13 +8,15 @@
 # router in a session of its own: in a trial session with several calls, each later call counted the
 # trunks' read-back markers again (654, then 3,198, 5,747 and 11,062), each iteration over them slower.
 # - trunk (ECO_TIDY_PASS=trunk): such trunks are routed again alone with Metal4 as the lowest routing
-#   layer, after the signal nets with metal on Metal2 to Metal4 within 0.6 um of their pins lose their
-#   wires, as round the trunk pins in the trunk pass. A trunk that then breaks the antenna rule, or comes
-#   nearer than double spacing to another net, keeps the wires that it had.
+#   layer, each with the trunks whose Metal4 or Metal5 wires cover its input pins, after the signal nets
+#   with metal on Metal2 to Metal4 within 0.6 um of their pins lose their wires, as round the trunk pins
+#   in the trunk pass. A group in which a trunk then breaks the antenna rule, or comes nearer than double
+#   spacing to another net, keeps the wires that it had.
 # - leaf (ECO_TIDY_PASS=leaf): such leaves, the nets cleared in the trunk pass, the signal nets nearer
 #   than double spacing to a trunk wire on Metal4 or Metal5, and any net left without wires, in one call,
-#   every other net without guides, with obstructions where the leaves' Metal4 and Metal5 wires were and
-#   over the trunk wires that the signal nets came too near.
+#   every other net without guides, with Metal4 and Metal5 obstructions over those leaves' guides (grown
+#   by one global-routing cell, less holes round their cells' pins) and over the trunk wires that the
+#   signal nets came too near.
 # A net without wires is routed by any call of the router, guides or not: the signal nets cleared in the
 # trunk pass got wires there, with shorts, and each pass that routes such nets takes their wires first.
 # The port pass follows, as before.
@@ -163,16 +165,14 @@ proc corner_neighbours {} {
     return $found
 }
 # the given trunks with a wire on Metal4 or Metal5 nearer than double spacing to another net's metal, any
-# other trunk's included
+# other trunk's included, the other given trunks' too
 proc clashing_trunks {nets} {
     set tech [ord::get_db_tech]
     set bucket [ord::microns_to_dbu 10.0]
     set spacing {}
     foreach layer {Metal4 Metal5} { dict set spacing $layer [expr {2 * [[$tech findLayer $layer] getSpacing]}] }
     set index {}
-    set mine {}
     foreach net $nets {
-        dict set mine $net 1
         foreach shape [net_shapes $net] {
             lassign $shape type layer box
             if {$type ne "wire" || ![dict exists $spacing $layer]} continue
@@ -187,7 +187,7 @@ proc clashing_trunks {nets} {
     }
     set found {}
     foreach net [[ord::get_db_block] getNets] {
-        if {[$net isSpecial] || [dict exists $mine $net] || [$net getWire] eq "NULL"} continue
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
         foreach shape [net_shapes $net] {
             set entries [expr {[lindex $shape 0] eq "via" ? [lindex $shape 4] : [list [lrange $shape 1 2]]}]
             foreach entry $entries {
@@ -199,6 +199,7 @@ proc clashing_trunks {nets} {
                         if {![dict exists $index "$layer $i $j"]} continue
                         foreach trunk [dict get $index "$layer $i $j"] {
                             lassign $trunk owner trunk_box
+                            if {$owner eq $net} continue
                             if {[box_distance $box $trunk_box] < [dict get $spacing $layer]} {
                                 dict set found $owner [$net getName] 1
                             }
@@ -209,6 +210,32 @@ proc clashing_trunks {nets} {
         }
     }
     return $found
+}
+# other trunks with a wire on Metal4 or Metal5 nearer than double spacing to one of the given trunk's input
+# pins: such a wire covers the pin, so that no via stack can land on it. On f6t, clknet_5_8_0_clk_regs ran
+# on Metal4 0.01 um beside the input pin of clkbuf_macro_u_input.u_raw0.u_macro, and clknet_3_2_0_clk_regs,
+# routed alone to that pin, came 0.08 um from it.
+proc covering_trunks {net trunks} {
+    set tech [ord::get_db_tech]
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set box [$iterm getBBox]
+        lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set found {}
+    foreach other $trunks {
+        if {$other eq $net || [$other getWire] eq "NULL"} continue
+        foreach shape [net_shapes $other] {
+            lassign $shape type layer box
+            if {$type ne "wire" || $layer ni {Metal4 Metal5}} continue
+            set limit [expr {2 * [[$tech findLayer $layer] getSpacing]}]
+            foreach pin $pins {
+                if {[box_distance $box $pin] < $limit} { dict set found $other 1 }
+            }
+        }
+    }
+    return [dict keys $found]
 }
 # wire layers of the given trunks and leaves: trunks with segments on Metal2 or Metal3, leaves with
 # segments on Metal4 or Metal5
@@ -243,6 +270,20 @@ if {$pass eq "trunk"} {
     # Metal5 gets them back, as the diode pass routed them.
     set low_trunks [off_layers $trunks]
     puts "trunks with wires on Metal2 or Metal3: [llength $low_trunks] ([names $low_trunks])"
+    # Each such trunk is routed again in a group with the trunks that cover its input pins, so that the
+    # router can move those too. A group keeps or gets back its members' earlier wires together, since a
+    # member's earlier wires may lie where another member's new ones now run.
+    set groups {}
+    set grouped {}
+    foreach net $low_trunks {
+        set members [list $net]
+        foreach other [covering_trunks $net $trunks] {
+            if {$other ni $grouped && $other ni $low_trunks} { lappend members $other }
+        }
+        lappend grouped {*}$members
+        lappend groups $members
+        if {[llength $members] > 1} { puts "[$net getName] is routed again with the trunks over its pins: [names [lrange $members 1 end]]" }
+    }
     set cleared {}
     set kept {}
     if {[llength $low_trunks] > 0} {
@@ -250,23 +291,31 @@ if {$pass eq "trunk"} {
         foreach net $low_trunks { lappend pins {*}[$net getITerms] }
         lappend cleared {*}[clear_beside $pins]
         set old {}
-        foreach net $low_trunks {
+        foreach net $grouped {
             set wire [$net getWire]
             $wire detach
             dict set old $net $wire
         }
-        route_only $low_trunks Metal4-Metal5 3 $reports/5_3_eco_tidy_trunk_drc.rpt
-        set clashes [clashing_trunks [lmap net $low_trunks {expr {[$net getWire] eq "NULL" ? [continue] : $net}}]]
+        route_only $grouped Metal4-Metal5 3 $reports/5_3_eco_tidy_trunk_drc.rpt
+        set clashes [clashing_trunks [lmap net $grouped {expr {[$net getWire] eq "NULL" ? [continue] : $net}}]]
         dict for {net others} $clashes {
             puts "[$net getName] routed alone lies nearer than double spacing to [join [dict keys $others] {, }]"
         }
-        foreach net $low_trunks {
-            if {[$net getWire] ne "NULL" && ![dict exists $clashes $net] && [check_antennas -net [$net getName]] == 0} {
-                odb::dbWire_destroy [dict get $old $net]
-            } else {
-                if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-                [dict get $old $net] attach $net
-                lappend kept $net
+        foreach members $groups {
+            set good 1
+            foreach net $members {
+                if {[$net getWire] eq "NULL" || [dict exists $clashes $net] || [check_antennas -net [$net getName]] != 0} {
+                    set good 0
+                }
+            }
+            foreach net $members {
+                if {$good} {
+                    odb::dbWire_destroy [dict get $old $net]
+                } else {
+                    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+                    [dict get $old $net] attach $net
+                    lappend kept $net
+                }
             }
         }
         puts "trunks that keep their old wires (antenna rule, spacing, or unrouted alone): [llength $kept] ([names $kept])"
@@ -308,24 +357,43 @@ if {$pass eq "trunk"} {
 
     # The leaves are routed over guides moved down from Metal4 and Metal5, as in the signal pass. The router
     # still went up to Metal4 over them, and a highest routing layer below the trunks' stops it before it
-    # starts (DRT-0415, a net already has routes), so each leaf wire on Metal4 or Metal5 is covered by an
-    # obstruction, 1 um wider than it on each side, while they are routed. Obstructions over the leaves'
-    # whole guides kept the router from reaching two clock buffers' outputs (DRT-1231, a trial of the stage
-    # on f6). Each trunk wire that a signal net comes nearer to than double spacing is covered by an
-    # obstruction grown by its layer's spacing, so that the net's metal, kept a spacing from it, lies at
-    # least double spacing from the trunk, at a corner too; the router keeps the trunks' double spacing
-    # along a run but not at a corner. Leaves and signal nets are routed in one call: routed in passes of
-    # their own, leaves first, two signal nets were left shorted to leaves on Metal2 (a trial on f6s).
+    # starts (DRT-0415, a net already has routes), so Metal4 and Metal5 obstructions cover the leaves that
+    # had wires there while they are routed. Obstructions 1 um wider than those wires left 13 of 32 such
+    # leaves up there (run f6t); obstructions over the leaves' whole guides kept the router from reaching
+    # two clock buffers' outputs (DRT-1231, a trial of the stage on f6), and with holes 1.5 um round every
+    # pin of the leaves' cells they left 8, with runs just outside the guides
+    # (clknet_4_0_0_u_pair.shadow[2].shadow_clk 0.86 um off its guide column, a trial on f6t). So the
+    # obstructions cover each such leaf's guides grown by one global-routing cell (7.2 um), less 1.5 um round
+    # each pin of its cells. Each trunk wire that a signal net comes nearer to than double spacing is
+    # covered by an obstruction grown by its layer's spacing, so that the net's metal, kept a spacing from
+    # it, lies at least double spacing from the trunk, at a corner too; the router keeps the trunks' double
+    # spacing along a run but not at a corner. Leaves and signal nets are routed in one call: routed in
+    # passes of their own, leaves first, two signal nets were left shorted to leaves on Metal2 (a trial on
+    # f6s).
     set obstructions {}
-    set margin [ord::microns_to_dbu 1.0]
+    set grow [ord::microns_to_dbu 7.2]
+    set hole [ord::microns_to_dbu 1.5]
     foreach net $high_leaves {
-        foreach shape [net_shapes $net] {
-            lassign $shape type layer box width
-            if {$type ne "wire" || $layer ni {Metal4 Metal5}} continue
+        set boxes {}
+        foreach guide [$net getGuides] {
+            set g [$guide getBox]
+            lappend boxes [list [expr {[$g xMin] - $grow}] [expr {[$g yMin] - $grow}] [expr {[$g xMax] + $grow}] [expr {[$g yMax] + $grow}]]
+        }
+        set insts {}
+        foreach iterm [$net getITerms] { dict set insts [$iterm getInst] 1 }
+        foreach inst [dict keys $insts] {
+            foreach iterm [$inst getITerms] {
+                set b [$iterm getBBox]
+                set boxes [subtract $boxes [list [expr {[$b xMin] - $hole}] [expr {[$b yMin] - $hole}] \
+                    [expr {[$b xMax] + $hole}] [expr {[$b yMax] + $hole}]]]
+            }
+        }
+        foreach box $boxes {
             lassign $box xl yl xh yh
-            if {max($xh - $xl, $yh - $yl) <= $width} continue
-            lappend obstructions [odb::dbObstruction_create $block [$tech findLayer $layer] \
-                [expr {$xl - $margin}] [expr {$yl - $margin}] [expr {$xh + $margin}] [expr {$yh + $margin}]]
+            if {$xh <= $xl || $yh <= $yl} continue
+            foreach layer {Metal4 Metal5} {
+                lappend obstructions [odb::dbObstruction_create $block [$tech findLayer $layer] $xl $yl $xh $yh]
+            }
         }
     }
     set leaf_obstructions [llength $obstructions]
@@ -339,7 +407,7 @@ if {$pass eq "trunk"} {
                 [expr {$xh + $grow}] [expr {$yh + $grow}]]
         }
     }
-    puts "obstructions: $leaf_obstructions over leaf wires, [expr {[llength $obstructions] - $leaf_obstructions}] over trunk wires"
+    puts "obstructions: $leaf_obstructions over leaf guides, [expr {[llength $obstructions] - $leaf_obstructions}] over trunk wires"
     set chosen [lsort -unique [concat $routed_leaves $signals $movable $lost]]
     foreach net $chosen {
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
