@@ -296,7 +296,46 @@ if {$pass eq "trunk"} {
             $wire detach
             dict set old $net $wire
         }
+        # A trunk with antenna diodes whose input pin nearest to a diode lies more than 100 um above or below
+        # the trunk's driver gets a Metal5 obstruction over the diode and that pin, grown by 10 um, while it
+        # is routed, so that the router joins the diode on Metal4, where it protects the Metal4 run into the
+        # pin (Metal4 is the vertical layer): clknet_3_3_0_clk_regs, whose pin lies 323 um above its
+        # driver, ran 330 um on Metal4 into it, joined its diodes on Metal5 and broke the rule on Metal4
+        # (ratio 441, a trial of this pass on f6s). Under such an obstruction it joined its diode on Metal4
+        # and passed (a trial on f6t's diode-pass database); the trunks of pins nearer their driver's
+        # height passed without one (run f6t), and one such obstruction near the pins of delaynet_96_clk
+        # (34 um) made a trunk beside it come too near two signal nets (the same trial).
+        set diode_obstructions {}
+        set grow [ord::microns_to_dbu 10.0]
+        set height [ord::microns_to_dbu 100.0]
+        foreach net $low_trunks {
+            set diodes {}
+            set inputs {}
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} { set driver [$iterm getBBox]; continue }
+                if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} { lappend diodes $iterm } else { lappend inputs $iterm }
+            }
+            if {$driver eq ""} continue
+            foreach diode $diodes {
+                set d [$diode getBBox]
+                set nearest ""
+                foreach input $inputs {
+                    set b [$input getBBox]
+                    set distance [expr {abs([$b xMin] - [$d xMin]) + abs([$b yMin] - [$d yMin])}]
+                    if {$nearest eq "" || $distance < [lindex $nearest 0]} { set nearest [list $distance $b] }
+                }
+                if {$nearest eq ""} continue
+                set b [lindex $nearest 1]
+                if {abs([$b yMin] - [$driver yMin]) <= $height} continue
+                lappend diode_obstructions [odb::dbObstruction_create $block [$tech findLayer Metal5] \
+                    [expr {min([$b xMin], [$d xMin]) - $grow}] [expr {min([$b yMin], [$d yMin]) - $grow}] \
+                    [expr {max([$b xMax], [$d xMax]) + $grow}] [expr {max([$b yMax], [$d yMax]) + $grow}]]
+            }
+        }
+        puts "Metal5 obstructions over diodes and their nearest pins: [llength $diode_obstructions]"
         route_only $grouped Metal4-Metal5 3 $reports/5_3_eco_tidy_trunk_drc.rpt
+        foreach obstruction $diode_obstructions { odb::dbObstruction_destroy $obstruction }
         set clashes [clashing_trunks [lmap net $grouped {expr {[$net getWire] eq "NULL" ? [continue] : $net}}]]
         dict for {net others} $clashes {
             puts "[$net getName] routed alone lies nearer than double spacing to [join [dict keys $others] {, }]"
