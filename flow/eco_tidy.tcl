@@ -409,14 +409,44 @@ if {$pass eq "trunk"} {
     # spacing along a run but not at a corner. Leaves and signal nets are routed in one call: routed in
     # passes of their own, leaves first, two signal nets were left shorted to leaves on Metal2 (a trial on
     # f6s).
+    #   A leaf whose guides cross the keep-out, where Metal1 to Metal3 are obstructed, reaches across it
+    # only on Metal4 and Metal5: under obstructions over their grown guides, two such leaves were routed
+    # round the keep-out's corner into a Metal2 spacing violation and a Metal3 short against its
+    # obstruction (sign-off's routing check on a first build of run f6u). Such a leaf gets the obstructions
+    # 1 um wider than its Metal4 and Metal5 wires of run f6t instead.
+    set blockages {}
+    foreach obstruction [$block getObstructions] {
+        set b [$obstruction getBBox]
+        if {[$obstruction getInstance] ne "NULL" || [[$b getTechLayer] getName] ni {Metal1 Metal2 Metal3}} continue
+        lappend blockages [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]]
+    }
     set obstructions {}
     set grow [ord::microns_to_dbu 7.2]
     set hole [ord::microns_to_dbu 1.5]
+    set margin [ord::microns_to_dbu 1.0]
+    set across {}
     foreach net $high_leaves {
         set boxes {}
+        set crossing 0
         foreach guide [$net getGuides] {
             set g [$guide getBox]
+            set box [list [$g xMin] [$g yMin] [$g xMax] [$g yMax]]
+            foreach blockage $blockages {
+                if {[overlaps $box $blockage]} { set crossing 1 }
+            }
             lappend boxes [list [expr {[$g xMin] - $grow}] [expr {[$g yMin] - $grow}] [expr {[$g xMax] + $grow}] [expr {[$g yMax] + $grow}]]
+        }
+        if {$crossing} {
+            lappend across $net
+            foreach shape [net_shapes $net] {
+                lassign $shape type layer box width
+                if {$type ne "wire" || $layer ni {Metal4 Metal5}} continue
+                lassign $box xl yl xh yh
+                if {max($xh - $xl, $yh - $yl) <= $width} continue
+                lappend obstructions [odb::dbObstruction_create $block [$tech findLayer $layer] \
+                    [expr {$xl - $margin}] [expr {$yl - $margin}] [expr {$xh + $margin}] [expr {$yh + $margin}]]
+            }
+            continue
         }
         set insts {}
         foreach iterm [$net getITerms] { dict set insts [$iterm getInst] 1 }
@@ -436,6 +466,7 @@ if {$pass eq "trunk"} {
         }
     }
     set leaf_obstructions [llength $obstructions]
+    puts "leaves whose guides cross a Metal1 to Metal3 obstruction: [llength $across] ([names $across])"
     foreach net $movable {
         foreach entry [dict values [dict get $near $net]] {
             lassign $entry name box
@@ -446,7 +477,7 @@ if {$pass eq "trunk"} {
                 [expr {$xh + $grow}] [expr {$yh + $grow}]]
         }
     }
-    puts "obstructions: $leaf_obstructions over leaf guides, [expr {[llength $obstructions] - $leaf_obstructions}] over trunk wires"
+    puts "obstructions: $leaf_obstructions over leaf guides and wires, [expr {[llength $obstructions] - $leaf_obstructions}] over trunk wires"
     set chosen [lsort -unique [concat $routed_leaves $signals $movable $lost]]
     foreach net $chosen {
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
