@@ -5,15 +5,15 @@ Release 1.0 (draft)
 -------------------
 
 This is a draft of release 1.0 of ``chirp_acq``, the preamble acquisition
-engine, for chip integration. Its views are built from run f6t, the ECO stage
+engine, for chip integration. Its views are built from run f6u, the ECO stage
 with its tidy passes on the routed database of run f6 (the flow of commit
 05cc914), in ``build/flow/eco``, which is the final routed database. Its
 sign-off with ``signoff/chirp_acq_eco.toml``, out folder
 ``build/signoff/chirp_acq_eco_record``, passed every check, and the recording
 run added its figures to ``runs/signoff.csv``. The project's clock-trunk
-report still misses on it (21 findings), so the release remains a draft. The
+report still misses on it (7 findings), so the release remains a draft. The
 miss is listed in the integration notes (Open items). The committed views in
-``signoff/views`` are those of run f6t, and the sign-off check ``rebuilt``
+``signoff/views`` are those of run f6u, and the sign-off check ``rebuilt``
 found them equal to the ones the run built.
 
 Deliverables
@@ -21,7 +21,7 @@ Deliverables
 
 ``make signoff`` writes the delivered results to ``build/flow/eco/results``
 (``RESULTS``), and the flow's own to ``build/flow/results``. The sizes are
-those of run f6t.
+those of run f6u.
 
 .. list-table::
    :header-rows: 1
@@ -29,11 +29,11 @@ those of run f6t.
    * - deliverable
      - file
      - built by
-     - size, run f6t
+     - size, run f6u
    * - routed layout
      - ``RESULTS/6_final.gds``
      - ``make eco``
-     - 66,668,354 bytes
+     - 66,679,030 bytes
    * - abstract
      - ``signoff/views/chirp_acq.lef``, from ``RESULTS/chirp_acq.lef``
      - ``make eco``, ``make signed-views``
@@ -56,7 +56,7 @@ those of run f6t.
      - ``RESULTS/6_final_slow.spef``, ``6_final_typ.spef``,
        ``6_final_fast.spef``
      - ``make eco``
-     - 58,579,878, 58,590,423 and 58,615,608 bytes
+     - 58,594,811, 58,605,265 and 58,630,442 bytes
    * - constraints, every mode and corner
      - ``constraints/chirp_acq.sdc``
      - committed
@@ -80,7 +80,7 @@ those of run f6t.
    * - clock-trunk report
      - ``doc/clock_trunk.rpt``, from ``build/flow/eco/reports/clock_trunk.rpt``
      - ``make signoff`` (``make clock-trunk``), ``make signed-views``
-     - 21 findings, 3,427 bytes
+     - 7 findings, 1,595 bytes
    * - specification, interface specification, integration notes
      - ``doc/spec.rst``, ``doc/interface.rst``, ``doc/integration.rst``
      - committed
@@ -95,15 +95,15 @@ Acceptance
 ----------
 
 The release is complete when sign-off passes with the derate and the
-transition limits applied and the clock-trunk report is empty. Run f6t meets
+transition limits applied and the clock-trunk report is empty. Run f6u meets
 the first condition. Sign-off passes, and setup and hold are met in both modes
-at every corner, with a worst slack of +0.030 ns for setup and +0.047 ns for
+at every corner, with a worst slack of +0.031 ns for setup and +0.047 ns for
 hold, and all nine macros keep the plan's clock lead. Its clock-trunk report
-has 21 findings (f6s: 70, f6e: 1,545), so the release is not complete: each
+has 7 findings (f6t: 21, f6s: 70, f6e: 1,545), so the release is not complete: each
 class stands in the integration notes (Open items) and in
 ``signoff/pending`` with its cause and the attempts made.
 
-.. list-table:: Checks of the views and the kit, run f6t
+.. list-table:: Checks of the views and the kit, run f6u
    :header-rows: 1
 
    * - check
@@ -116,20 +116,22 @@ class stands in the integration notes (Open items) and in
      - pass
    * - ``make check-kit-bad``
      - fails on all six planted loosenings, as it must
-   * - sign-off ``rebuilt``, committed views against those of run f6t
+   * - sign-off ``rebuilt``, committed views against those of run f6u
      - the abstract and both Liberty views equal
    * - sign-off ``rebuilt``, committed clock-trunk report against the one
-       rebuilt from f6t (``--only rebuilt``)
-     - equal; fails on a copy with its last line taken out, as it must
+       rebuilt (``--only rebuilt`` on f6t; the whole sign-off of f6u)
+     - equal (on f6t, fails on a copy with its last line taken out, as it
+       must)
 
 ``make signoff`` from a clean checkout rebuilt run f6 with every recorded
 figure within 2% (commit 8facd7b, before the ECO stage joined the target).
 An uninterrupted ``make signoff`` of run f6s (commit 9d1d70f) on a fresh
 clone rebuilt f6s's routed database, netlist, DEF and abstract byte for byte
 in 183 minutes; its sign-off read SIGNOFF PASS with the record within 2%, and
-only the clock-trunk report failed. Run f6t was built on the clean clone of
-f6s, resumed at the tidy passes (the run record "ECO tidy passes on run f6s:
-run f6t"); no uninterrupted run of it has been made. Not yet run on this
+only the clock-trunk report failed. Run f6u was built on
+the clean clone of f6s, resumed at the tidy passes (the run record "ECO tidy
+passes with trunk groups and grown leaf obstructions: run f6u"); no
+uninterrupted run of its stage has been made. Not yet run on this
 release: ``signoff run --release``, which by its help bars any open item and so cannot
 pass while ``signoff/pending`` holds rows, the views' check on the typical
 view, and the flat timing of the block inside the chip.
@@ -147,18 +149,16 @@ attempts, and in the integration notes (Open items).
      - best figure, run
      - cause
    * - clock-trunk report not empty
-     - 21 findings, run f6t (f6s: 70, f6e: 1,545)
-     - 4 trunk wires on Metal3 on the two trunks into the trimmed macro clock
-       buffers, which keep the diode pass's wires: routed alone on Metal4 and
-       Metal5, one broke the antenna rule on Metal4 (ratio 441 against 200;
-       the router joined its diodes on Metal5) and the other came 0.08 um
-       from another trunk. 16 leaf wires on Metal4 and Metal5 on 13 leaves:
-       the router has no layer range for one net, refuses a highest layer
-       below the trunks' wires (DRT-0415), and under obstructions over their
-       earlier wires took 32 such leaves to 13. One signal net 0.355 um from
-       a trunk wire next to its flop's pin
+     - 7 findings, run f6u (f6t: 21, f6s: 70, f6e: 1,545)
+     - no trunk wire on Metal2 or Metal3. 6 leaf wires on Metal4 and Metal5
+       on 3 leaves whose buffers stand east of the keep-out and whose
+       registers lie south of it: on Metal2 and Metal3 they must run round
+       the keep-out's corner, where the router, forced there, left a spacing
+       violation and a short (a first build of f6u); moving those buffers is
+       not part of the ECO stage. One signal net 0.355 um from a trunk wire,
+       in a spot shared by three trunks and 13 other signal nets
    * - ECO stage not incremental
-     - 9,219 nets rerouted, run f6t (sign-off ``frozen``)
+     - 9,219 nets rerouted, run f6u (sign-off ``frozen``; f6t the same)
      - the router rewrites routed trunks that it reads back and once dropped
        the Metal4 run from the ``pclk`` pin, so every trunk is routed again,
        alone, and the signal nets beside trunk pins with it

@@ -777,24 +777,31 @@ routes the other nets that got a diode and the nets of the changed cells.
 
 Two tidy passes follow. The fifth routes again, alone with Metal4 as the
 lowest layer, each trunk that the fourth left with wires on Metal2 or
-Metal3, after clearing the signal nets beside its pins; a trunk that then
-breaks the antenna rule, or comes nearer than double spacing to another
-net, keeps its earlier wires, since the router joins the diodes placed for
-it above the Metal4 run that they should protect. The sixth routes, in one
-call, the leaves with wires on Metal4 or Metal5 under obstructions over
-those wires, since the router has no layer range for one net and refuses a
-highest routing layer below the trunks' wires (DRT-0415); the cleared signal
-nets; and the signal nets nearer than double spacing to a trunk wire on
-Metal4 or Metal5, with an obstruction over each such trunk wire grown by the
-layer's spacing, since the router keeps the trunks' double spacing along a
-run but not at a corner.
+Metal3, after clearing the signal nets beside its pins, together with the
+trunks whose Metal4 or Metal5 wires lie nearer than double spacing to its
+input pins, so that a via stack can land on each pin. Where a trunk's input
+pin nearest to one of its diodes lies more than 100 um above or below its
+driver, Metal5 is obstructed over the diode and that pin, grown by 10 um,
+while the pass routes, since the router otherwise joins the diode above the
+Metal4 run that it should protect. A group in which a trunk then breaks the
+antenna rule, or comes nearer than double spacing to another net, keeps its
+earlier wires. The sixth routes, in one call, the leaves with wires on
+Metal4 or Metal5 under Metal4 and Metal5 obstructions over their guides,
+grown by one global-routing cell and less 1.5 um round their cells' pins,
+since the router has no layer range for one net and refuses a highest
+routing layer below the trunks' wires (DRT-0415); the cleared signal nets;
+and the signal nets nearer than double spacing to a trunk wire on Metal4 or
+Metal5, with an obstruction over each such trunk wire grown by the layer's
+spacing, since the router keeps the trunks' double spacing along a run but
+not at a corner.
 
 The last routes the trunks from the ``clk`` and ``pclk`` ports again, alone,
 since a later pass that read the ``pclk`` trunk back dropped the Metal4 run
 from its pin. Every trunk is routed
 again, because an incremental route rewrote untouched trunks and opened
 ``pclk`` ("ECO stage on run f6: clock leaves and a full reroute" (run records), "ECO stage on run f6: trunk via stacks and macro clock leads" (run records),
-"ECO stage on run f6 in five passes: run f6s" (run records), "ECO tidy passes on run f6s: run f6t" (run records)).
+"ECO stage on run f6 in five passes: run f6s" (run records), "ECO tidy passes on run f6s: run f6t" (run records),
+"ECO tidy passes with trunk groups and grown leaf obstructions: run f6u" (run records)).
 
 The 176 clock gates are ``sg13g2_slgcp_1`` cells instantiated in
 ``acq_clock_gate``, with their test enable on ``scan_en``. The platform lists

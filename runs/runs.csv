@@ -37,3 +37,4 @@ f6 clean,commit 8facd7b from a clean checkout,39977,GDS and whole sign-off (SIGN
 f6e,ECO stage of commit 9db4a72 on f6,39977,GDS and whole sign-off with chirp_acq_eco (SIGNOFF PASS; recorded),0.012,0,0.023,0,0,1964537,ECO stage on run f6: clock leaves and a full reroute
 f6s,ECO stage of commit bcf59fb on f6 (clean clone),39977,GDS and whole sign-off with chirp_acq_eco (SIGNOFF PASS; recorded),0.028,0,0.047,0,0,1964692,ECO stage on run f6 in five passes: run f6s
 f6t,ECO stage of commit d94ba1d on f6 (clean clone; f6s up to the diode pass),39977,GDS and whole sign-off with chirp_acq_eco (SIGNOFF PASS; recorded),0.030,0,0.047,0,0,1964692,ECO tidy passes on run f6s: run f6t
+f6u,ECO stage of commit a4bbc58 on f6 (clean clone; f6s up to the diode pass),39977,GDS and whole sign-off with chirp_acq_eco (SIGNOFF PASS; recorded),0.031,0,0.047,0,0,1964692,ECO tidy passes with trunk groups and grown leaf obstructions: run f6u

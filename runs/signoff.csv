@@ -23,11 +23,11 @@ chirp_acq_eco,core_area_um2,3.08565e+06
 chirp_acq_eco,die_area_um2,3.2432e+06
 chirp_acq_eco,excepted_endpoints,2926
 chirp_acq_eco,exceptions,12
-chirp_acq_eco,hold_slack_ns,0.046513
+chirp_acq_eco,hold_slack_ns,0.046548
 chirp_acq_eco,max_delays_ns,28.6956
 chirp_acq_eco,period_ns,8.6956
-chirp_acq_eco,power_mw,31.9751
-chirp_acq_eco,setup_slack_ns,0.029925
+chirp_acq_eco,power_mw,31.9745
+chirp_acq_eco,setup_slack_ns,0.03062
 chirp_acq_eco,synth_cells,49748
 chirp_acq_eco,timed_endpoints,26271
-chirp_acq_eco,wire_length_um,3.33808e+06
+chirp_acq_eco,wire_length_um,3.33817e+06

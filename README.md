@@ -2,15 +2,15 @@
 
 `chirp_acq` is the preamble acquisition engine of a LEO satellite IoT gateway. It finds chirp-spread (LoRa-type) preambles in the eight 500 kHz uplink channels: every symbol-length block of 12-bit I/Q samples is dechirped both ways, transformed by a 128- to 512-point FFT, squared and summed over 2 to 8 symbols, and the persistent down-chirp peaks are paired with the up-chirp peaks into reports of channel, timing, Doppler, score and block number. It is one flat block in IHP SG13G2 with nine SRAM macros, built for 115 MHz at the slow corner with a long-life aging derate.
 
-<img src="doc/layout_routed.png" width="480" alt="routed layout of chirp_acq, run f6t">
+<img src="doc/layout_routed.png" width="480" alt="routed layout of chirp_acq, run f6u">
 
 The specification is `doc/spec.rst` with `doc/interface.rst`; the integration notes are `doc/integration.rst`, the verification plan `doc/verification.rst` and the review of the plan `doc/design_review.rst`. Runs and their records are in `runs/`; the placement with the macros named and the clock wiring by layer are `doc/layout_placement.png` and `doc/layout_clock.png`.
 
 ## Status
 
-The delivered layout is run f6t: the flow of run f6 (commit 05cc914) and the ECO stage of this commit on its routed database, built on a clean clone ("ECO tidy passes on run f6s: run f6t" in `runs/`). **`signoff run signoff/chirp_acq_eco.toml --record` gives SIGNOFF PASS on f6t** (30 checks, out folder `build/signoff/chirp_acq_eco_record`, recorded in `runs/signoff.csv`): setup, hold, slew, capacitance and fanout in both modes at the slow, typical and fast corners, DRC, LVS, antennas, IR drop, equivalence, crossings, the frozen logic, ports and pins of f6, the bench on RTL and netlists, coverage and mutants. The ECO stage routes the clock trunks first and alone, so that they reach their pins by via stacks, then the other nets in passes of their own; it feeds the macro clock pins for the plan's lead and trims the feeds against the skew on the extracted layout; two tidy passes then route again the trunks left on Metal2 and Metal3 and the leaves left on Metal4 and Metal5, and keep signal nets from the trunks' corners. All nine macros lie within the lead of 0.1 to 0.3 ns, and clk skew, port registers and clock slew pass. One own check still misses, so release 1.0 is not declared: the clock-trunk report has 21 findings (f6s: 70, f6e: 1,545): 4 trunk wires on Metal3 on the two trunks into the trimmed macro clock buffers, which keep their earlier wires since routed alone one broke the antenna rule and the other came 0.08 um from another trunk, 16 leaf wires on Metal4 and Metal5 on 13 leaves, and one signal net 0.355 um from a trunk wire next to its flop's pin. A later full sign-off of the same build with the committed clock-trunk report under `rebuilt` read SIGNOFF PASS (31 checks, the record within 2%). `signoff/pending` lists each open item with its figure and cause. The RTL and the outline (2,205.63 x 1,470.42 um) are frozen.
+The delivered layout is run f6u: the flow of run f6 (commit 05cc914) and the ECO stage of this commit on its routed database, built on a clean clone ("ECO tidy passes with trunk groups and grown leaf obstructions: run f6u" in `runs/`). **`signoff run signoff/chirp_acq_eco.toml --record` gives SIGNOFF PASS on f6u** (30 checks, out folder `build/signoff/chirp_acq_eco_record`, recorded in `runs/signoff.csv`): setup, hold, slew, capacitance and fanout in both modes at the slow, typical and fast corners, DRC, LVS, antennas, IR drop, equivalence, crossings, the frozen logic, ports and pins of f6, the bench on RTL and netlists, coverage and mutants. The ECO stage routes the clock trunks first and alone, so that they reach their pins by via stacks, then the other nets in passes of their own; it feeds the macro clock pins for the plan's lead and trims the feeds against the skew on the extracted layout; two tidy passes then route again the trunks left on Metal2 and Metal3, with the trunks that cover their pins, and the leaves left on Metal4 and Metal5 under obstructions over their guides, and keep signal nets from the trunks' corners. All nine macros lie within the lead of 0.1 to 0.3 ns, and clk skew, port registers and clock slew pass. One own check still misses, so release 1.0 is not declared: the clock-trunk report has 7 findings (f6t: 21, f6s: 70, f6e: 1,545): no trunk wire is on Metal2 or Metal3; 6 leaf wires on Metal4 and Metal5 on 3 leaves whose buffers stand east of the keep-out and whose registers lie south of it, so that on Metal2 and Metal3 they would have to run round its corner (a first build that forced them there failed sign-off's routing and DRC checks at that corner); and one signal net 0.355 um from a trunk wire in a crowded spot. `signoff/pending` lists each open item with its figure and cause. The RTL and the outline (2,205.63 x 1,470.42 um) are frozen.
 
-The clean clone was laid at commit 9173e75; its `make final` rebuilt f6's flow byte for byte, and its `make signoff` after later commits resumed the ECO stage from the pass whose script had changed, last at commit d94ba1d from the tidy passes. An uninterrupted `make signoff` of f6s (commit 9d1d70f) on a fresh clone took 183 minutes at eight threads and rebuilt f6s's routed ECO database, netlist, DEF and abstract byte for byte; its sign-off read SIGNOFF PASS (31 checks, the record within 2%), and only the clock-trunk report failed. No uninterrupted run of f6t's stage has been made.
+The clean clone was laid at commit 9173e75; its `make final` rebuilt f6's flow byte for byte, and its `make eco` after later commits resumed the ECO stage from the pass whose script had changed, last at commit a4bbc58 from the tidy passes. An uninterrupted `make signoff` of f6s (commit 9d1d70f) on a fresh clone took 183 minutes at eight threads and rebuilt f6s's routed ECO database, netlist, DEF and abstract byte for byte; its sign-off read SIGNOFF PASS (31 checks, the record within 2%), and only the clock-trunk report failed. No uninterrupted run of f6u's stage has been made.
 
 | area | state |
 |---|---|
@@ -21,21 +21,21 @@ The clean clone was laid at commit 9173e75; its `make final` rebuilt f6's flow b
 
 ## Targets and results
 
-Every figure below is from run f6t unless named otherwise: f6's flow and this commit's ECO stage, built on a clean clone, judged by `signoff run signoff/chirp_acq_eco.toml --record` (out folder `build/signoff/chirp_acq_eco_record`) and by the project's checks on `build/flow/eco/results`. `function` is `make function` on the frozen RTL.
+Every figure below is from run f6u unless named otherwise: f6's flow and this commit's ECO stage, built on a clean clone, judged by `signoff run signoff/chirp_acq_eco.toml --record` (out folder `build/signoff/chirp_acq_eco_record`) and by the project's checks on `build/flow/eco/results`. `function` is `make function` on the frozen RTL.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| clk period, slow corner with aging derate | 8.6956 ns | setup WNS +0.030 ns (func), +1.312 ns (shift) (f6s: +0.028) | sign-off |
-| hold, every corner | >= 0 | +0.047 ns fast, +0.138 ns typical, +0.137 ns slow (f6s the same) | sign-off |
+| clk period, slow corner with aging derate | 8.6956 ns | setup WNS +0.031 ns (func), +1.312 ns (shift) (f6t: +0.030) | sign-off |
+| hold, every corner | >= 0 | +0.047 ns fast, +0.138 ns typical, +0.137 ns slow (f6t the same) | sign-off |
 | max transition, data | 0.8 ns | met at every corner | sign-off |
 | fanout | 8 | met | sign-off |
 | clock-pin slew at typical | 150 ps | 76 ps | sign-off `clocks` |
 | port registers against the mean arrival | 0.5 ns (sign-off) | 0.167 ns | sign-off `clocks` |
-| port registers against the mean arrival | 0.17 ns (plan) | 0.151 ns slow, 0.076 typical, 0.056 fast (f6: 0.266 slow) | `make port-registers` |
-| clock tree slew, every pin | 0.4 ns | 0.254 ns slow, 0.183 typical, 0.156 fast | `make clock-slew` |
-| clk skew | 0.6 ns | 0.571 ns slow, 0.356 typical, 0.251 fast (f6s: 0.570 slow) | `make clock-skew` |
-| macro clock lead over its flops | 0.1 to 0.3 ns (plan) | all 9 within, 0.113 to 0.272 ns (f6e: 7 outside) | `make macro-lead` |
-| clock-trunk report | empty | 21 findings: **miss** (f6s: 70; f6e: 1,545) | `make clock-trunk` |
+| port registers against the mean arrival | 0.17 ns (plan) | 0.148 ns slow, 0.074 typical, 0.055 fast (f6t: 0.151 slow; f6: 0.266 slow) | `make port-registers` |
+| clock tree slew, every pin | 0.4 ns | 0.254 ns slow, 0.181 typical, 0.155 fast | `make clock-slew` |
+| clk skew | 0.6 ns | 0.571 ns slow, 0.358 typical, 0.251 fast (f6t: 0.571 slow) | `make clock-skew` |
+| macro clock lead over its flops | 0.1 to 0.3 ns (plan) | all 9 within, 0.113 to 0.270 ns (f6e: 7 outside) | `make macro-lead` |
+| clock-trunk report | empty | 7 findings: **miss** (f6t: 21; f6s: 70; f6e: 1,545) | `make clock-trunk` |
 | static IR drop | 2% per rail | 0.131% (1.57 mV) | sign-off |
 | DRC, LVS, antennas | none | 0, clean, 0 | sign-off |
 | power, workload | none set | 32.0 mW (clock 15.0 mW, macros 5.9 mW) | sign-off |
@@ -79,8 +79,8 @@ The project needs the installed tools of the machine, which no package registry 
 | `make place` | synthesis, floorplan, scan replacement, power grid, global placement, chain stitching, detailed placement |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make handoff` | the flow to GDS, LEF, Liberty at three corners, netlist, SPEF and SDC in `build/flow/results` |
-| `make signoff` | the whole flow to GDS, the ECO stage, the hand-off views of its result, `signoff run signoff/chirp_acq_eco.toml` and every own check; fails if any one failed (f6t: sign-off passes, the trunk report fails) |
+| `make signoff` | the whole flow to GDS, the ECO stage, the hand-off views of its result, `signoff run signoff/chirp_acq_eco.toml` and every own check; fails if any one failed (f6u: sign-off passes, the trunk report fails) |
 | `make signed-picture`, `make signed-views` | the three layout pictures in `doc/`, the committed views in `signoff/views` and the committed clock-trunk report `doc/clock_trunk.rpt`, from the ECO build |
 | `make eco` | the ECO stage on the routed database in seven passes, each saving its database so that make resumes at the pass whose script changed, and the hand-off views of its result, in `build/flow/eco` ("ECO stage on run f6 in five passes: run f6s" in `runs/`) |
 
-The delivered results of run f6t lie in `build/flow/eco/results` after `make signoff` or `make eco`: the routed GDS `6_final.gds` (66,668,354 bytes), the netlist `6_final.v` without filler cells (6,869,104 bytes), the parasitics `6_final_slow.spef`, `6_final_typ.spef` and `6_final_fast.spef` (58,579,878, 58,590,423 and 58,615,608 bytes), the abstract `chirp_acq.lef` and the timing views `chirp_acq_slow.lib` and `chirp_acq_fast.lib`, which are also committed in `signoff/views`. The release notes list every deliverable and where it lies.
+The delivered results of run f6u lie in `build/flow/eco/results` after `make signoff` or `make eco`: the routed GDS `6_final.gds` (66,679,030 bytes), the netlist `6_final.v` without filler cells (6,869,104 bytes), the parasitics `6_final_slow.spef`, `6_final_typ.spef` and `6_final_fast.spef` (58,594,811, 58,605,265 and 58,630,442 bytes), the abstract `chirp_acq.lef` and the timing views `chirp_acq_slow.lib` and `chirp_acq_fast.lib`, which are also committed in `signoff/views`. The release notes list every deliverable and where it lies.
