@@ -272,3 +272,15 @@ Own checks of ``make signoff`` on f6u:
      - 0 of 9 outside (0.113 to 0.270 ns)
      -
      -
+
+``make signoff`` on the same clone (04:26 to 05:09, beside the recording
+run) ran the project's checks and its own sign-off (out folder
+``build/signoff/chirp_acq_eco``), which read ``SIGNOFF PASS chirp_acq_eco:
+31 passed`` with ``record`` 18 of 18 within 2% and ``rebuilt`` equal to the
+committed views and report. The keep-out power check passed (ring 1.791
+times as dense as the rest, 77th percentile), the views check passed at
+both corners (largest judged difference 7.7 ps at slow, 2.8 ps at fast), as
+did the abstract check, the scan shift of all eight chains, the run-time kit
+check, the clock checks above and each check's planted failing input. The
+clock-trunk report is the one own check that misses, so ``make signoff``
+fails on it, and release 1.0 is not declared.
