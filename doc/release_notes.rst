@@ -128,10 +128,14 @@ figure within 2% (commit 8facd7b, before the ECO stage joined the target).
 An uninterrupted ``make signoff`` of run f6s (commit 9d1d70f) on a fresh
 clone rebuilt f6s's routed database, netlist, DEF and abstract byte for byte
 in 183 minutes; its sign-off read SIGNOFF PASS with the record within 2%, and
-only the clock-trunk report failed. Run f6u was built on
-the clean clone of f6s, resumed at the tidy passes (the run record "ECO tidy
-passes with trunk groups and grown leaf obstructions: run f6u"); no
-uninterrupted run of its stage has been made. Not yet run on this
+only the clock-trunk report failed. An uninterrupted ``make signoff`` of
+commit 57544f3 (the stage of run f6t) on another fresh clone took 205
+minutes; its sign-off read SIGNOFF PASS with the record within 2% and
+``rebuilt`` equal to f6t's committed views and clock-trunk report, and only
+the clock-trunk report failed. Run f6u was built on the clean clone of f6s,
+resumed at the tidy passes (the run record "ECO tidy passes with trunk
+groups and grown leaf obstructions: run f6u"); no uninterrupted run of its
+stage has been made. Not yet run on this
 release: ``signoff run --release``, which by its help bars any open item and so cannot
 pass while ``signoff/pending`` holds rows, the views' check on the typical
 view, and the flat timing of the block inside the chip.

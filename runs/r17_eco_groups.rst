@@ -284,3 +284,18 @@ did the abstract check, the scan shift of all eight chains, the run-time kit
 check, the clock checks above and each check's planted failing input. The
 clock-trunk report is the one own check that misses, so ``make signoff``
 fails on it, and release 1.0 is not declared.
+
+Uninterrupted ``make signoff`` of f6t's stage
+---------------------------------------------
+
+A fresh clone of commit 57544f3 (the stage of run f6t) ran ``make signoff``
+from an empty build folder at eight threads, without a stop, in 205 minutes
+(01:53 to 05:18), beside the trials and builds above. Its sign-off read
+``SIGNOFF PASS chirp_acq_eco: 31 passed``, ``record`` 18 of 18 within 2% and
+``rebuilt`` 4 of 4, so its abstract, timing views and clock-trunk report
+(21 findings) equal those committed from f6t. Its GDS has f6t's size to the
+byte (66,668,354 bytes), and its parasitics differ in size from f6t's by
+the two characters of the longer day name in their date lines. Of the
+project's checks only the clock-trunk report failed. No uninterrupted run of
+this record's stage has been made: f6u resumes f6t's databases at the tidy
+passes.
