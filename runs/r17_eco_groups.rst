@@ -294,8 +294,10 @@ from an empty build folder at eight threads, without a stop, in 205 minutes
 ``SIGNOFF PASS chirp_acq_eco: 31 passed``, ``record`` 18 of 18 within 2% and
 ``rebuilt`` 4 of 4, so its abstract, timing views and clock-trunk report
 (21 findings) equal those committed from f6t. Its GDS has f6t's size to the
-byte (66,668,354 bytes), and its parasitics differ in size from f6t's by
-the two characters of the longer day name in their date lines. Of the
+byte (66,668,354 bytes), and each of its parasitics files is 2 bytes
+longer than f6t's, as long as "Saturday" is over "Friday" in their date
+lines; their content was not compared, since f6u has replaced f6t's files on
+the other clone. Of the
 project's checks only the clock-trunk report failed. No uninterrupted run of
 this record's stage has been made: f6u resumes f6t's databases at the tidy
 passes.
