@@ -301,3 +301,18 @@ the other clone. Of the
 project's checks only the clock-trunk report failed. No uninterrupted run of
 this record's stage has been made: f6u resumes f6t's databases at the tidy
 passes.
+
+Run f6u again on the other clone
+--------------------------------
+
+The fresh clone of the previous section was then brought to commit 6edf657,
+and ``make signoff`` resumed its ECO stage at the tidy passes, since their
+script had changed (05:29 to 06:35 at eight threads). Its trunk-pass
+database, netlist, DEF, abstract and timing views are byte for byte those of f6u on the
+first clone, and its GDS is too, apart from the date fields of its library
+and structure records; the leaf pass's and the final databases differ in
+their bytes, though not in the DEF written from them, and the three
+parasitics files differ only in their date lines (4 or 5 bytes). Its sign-off read ``SIGNOFF PASS
+chirp_acq_eco: 31 passed``, ``record`` 18 of 18 within 2% and ``rebuilt``
+4 of 4 against the committed f6u views and report (7 findings); of the
+project's checks only the clock-trunk report failed.

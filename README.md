@@ -10,7 +10,7 @@ The specification is `doc/spec.rst` with `doc/interface.rst`; the integration no
 
 The delivered layout is run f6u: the flow of run f6 (commit 05cc914) and the ECO stage of this commit on its routed database, built on a clean clone ("ECO tidy passes with trunk groups and grown leaf obstructions: run f6u" in `runs/`). **`signoff run signoff/chirp_acq_eco.toml --record` gives SIGNOFF PASS on f6u** (30 checks, out folder `build/signoff/chirp_acq_eco_record`, recorded in `runs/signoff.csv`): setup, hold, slew, capacitance and fanout in both modes at the slow, typical and fast corners, DRC, LVS, antennas, IR drop, equivalence, crossings, the frozen logic, ports and pins of f6, the bench on RTL and netlists, coverage and mutants. The ECO stage routes the clock trunks first and alone, so that they reach their pins by via stacks, then the other nets in passes of their own; it feeds the macro clock pins for the plan's lead and trims the feeds against the skew on the extracted layout; two tidy passes then route again the trunks left on Metal2 and Metal3, with the trunks that cover their pins, and the leaves left on Metal4 and Metal5 under obstructions over their guides, and keep signal nets from the trunks' corners. All nine macros lie within the lead of 0.1 to 0.3 ns, and clk skew, port registers and clock slew pass. One own check still misses, so release 1.0 is not declared: the clock-trunk report has 7 findings (f6t: 21, f6s: 70, f6e: 1,545): no trunk wire is on Metal2 or Metal3; 6 leaf wires on Metal4 and Metal5 on 3 leaves whose buffers stand east of the keep-out and whose registers lie south of it, so that on Metal2 and Metal3 they would have to run round its corner (a first build that forced them there failed sign-off's routing and DRC checks at that corner); and one signal net 0.355 um from a trunk wire in a crowded spot. `make signoff` on the same build read SIGNOFF PASS in its own sign-off (31 checks, the record within 2%, `rebuilt` equal to the committed views and report), and every own check but the clock-trunk report passed. `signoff/pending` lists each open item with its figure and cause. The RTL and the outline (2,205.63 x 1,470.42 um) are frozen.
 
-The clean clone was laid at commit 9173e75; its `make final` rebuilt f6's flow byte for byte, and its `make eco` after later commits resumed the ECO stage from the pass whose script had changed, last at commit a4bbc58 from the tidy passes. An uninterrupted `make signoff` of f6s (commit 9d1d70f) on a fresh clone took 183 minutes at eight threads and rebuilt f6s's routed ECO database, netlist, DEF and abstract byte for byte; its sign-off read SIGNOFF PASS (31 checks, the record within 2%), and only the clock-trunk report failed. An uninterrupted `make signoff` of commit 57544f3 (f6t's stage) on another fresh clone took 205 minutes at eight threads, beside other runs: its sign-off read SIGNOFF PASS (31 checks, the record within 2%, `rebuilt` equal to f6t's committed views and clock-trunk report), its GDS was f6t's size to the byte, and again only the clock-trunk report failed (21 findings). No uninterrupted run of f6u's stage has been made; f6u resumes f6t's databases at the tidy passes.
+The clean clone was laid at commit 9173e75; its `make final` rebuilt f6's flow byte for byte, and its `make eco` after later commits resumed the ECO stage from the pass whose script had changed, last at commit a4bbc58 from the tidy passes. An uninterrupted `make signoff` of f6s (commit 9d1d70f) on a fresh clone took 183 minutes at eight threads and rebuilt f6s's routed ECO database, netlist, DEF and abstract byte for byte; its sign-off read SIGNOFF PASS (31 checks, the record within 2%), and only the clock-trunk report failed. An uninterrupted `make signoff` of commit 57544f3 (f6t's stage) on another fresh clone took 205 minutes at eight threads, beside other runs: its sign-off read SIGNOFF PASS (31 checks, the record within 2%, `rebuilt` equal to f6t's committed views and clock-trunk report), its GDS was f6t's size to the byte, and again only the clock-trunk report failed (21 findings). No uninterrupted run of f6u's stage has been made; f6u resumes f6t's databases at the tidy passes. That clone, resumed at the tidy passes with this stage, rebuilt f6u's netlist, DEF, abstract and timing views byte for byte and its GDS but for the dates, and its sign-off read SIGNOFF PASS (31 checks, the record within 2%, `rebuilt` equal).
 
 | area | state |
 |---|---|
