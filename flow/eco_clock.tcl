@@ -273,6 +273,60 @@ proc register_slacks {insts} {
 
 lassign [clock_report "before the change"] skew_before port_before
 
+# leaf buffers across the keep-out
+# The tree builder clustered three leaves of registers south of the keep-out under buffers placed on its
+# east side (run f6u). On Metal2 and Metal3 such a leaf must run round the keep-out's corner, where the
+# router found no room, so it crossed the keep-out on Metal4 and Metal5. A leaf buffer whose straight
+# line to the mean of its sinks crosses a Metal1 to Metal3 obstruction, while no line from that mean to
+# one of its sinks does, is moved to the mean. Its input trunk, on Metal4 and Metal5, takes the longer way.
+proc crosses {x0 y0 x1 y1 box} {
+    lassign $box xl yl xh yh
+    set steps 400
+    for {set i 0} {$i <= $steps} {incr i} {
+        set x [expr {$x0 + ($x1 - $x0) * $i / double($steps)}]
+        set y [expr {$y0 + ($y1 - $y0) * $i / double($steps)}]
+        if {$x > $xl && $x < $xh && $y > $yl && $y < $yh} { return 1 }
+    }
+    return 0
+}
+set keepouts {}
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$obstruction getInstance] ne "NULL" || [[$box getTechLayer] getName] ne "Metal2"} continue
+    lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set moved_leaves {}
+foreach inst [$block getInsts] {
+    if {![is_buffer $inst]} continue
+    set output [output_of $inst]
+    if {$output eq "NULL" || [$output getSigType] ne "CLOCK" || ![drives_sinks $output]} continue
+    set sinks [leaf_sinks $inst]
+    set points [lmap iterm $sinks {lrange [$iterm getAvgXY] 1 2}]
+    set mean_x [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]]] / [llength $points])}]
+    set mean_y [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]]] / [llength $points])}]
+    lassign [[driver_of $output] getAvgXY] - x y
+    set across 0
+    set split 0
+    foreach box $keepouts {
+        if {[crosses $x $y $mean_x $mean_y $box]} { set across 1 }
+        foreach point $points {
+            if {[crosses $mean_x $mean_y {*}$point $box]} { set split 1 }
+        }
+    }
+    if {!$across || $split} continue
+    set before [sinks_mean $sinks]
+    set origin [$inst getOrigin]
+    set master [$inst getMaster]
+    $inst setOrigin [expr {$mean_x - [$master getWidth] / 2}] [expr {$mean_y - [$master getHeight] / 2}]
+    update_nets [list [[buffer_input $inst] getNet] $output]
+    lappend moved_leaves $inst
+    puts [format "%s: moved from (%.1f %.1f) to its sinks' mean (%.1f %.1f), sinks %.3f to %.3f ns" [$inst getName] \
+        [ord::dbu_to_microns [lindex $origin 0]] [ord::dbu_to_microns [lindex $origin 1]] \
+        [ord::dbu_to_microns $mean_x] [ord::dbu_to_microns $mean_y] $before [sinks_mean $sinks]]
+}
+puts "leaf buffers moved across the keep-out: [llength $moved_leaves]"
+lassign [clock_report "after the leaf moves"] skew_moved port_moved
+
 set arrivals [clk_arrivals]
 set values [dict values $arrivals]
 set earliest [tcl::mathfunc::min {*}$values]

@@ -108,9 +108,9 @@ proc names {nets} { return [join [lmap net $nets {$net getName}] { }] }
 # signal nets nearer than double spacing to a trunk wire on Metal4 or Metal5
 # The router keeps the trunks' double spacing along a run but not at a corner: run f6s's report listed 17
 # trunk wires 0.355 to 0.416 um from eight signal nets, at the corners. Each such net loses its wires and
-# is routed again while an obstruction covers the trunk wire grown by its layer's spacing, so that the
-# net's metal, kept a spacing from the obstruction, lies at least double spacing from the trunk, at a
-# corner too. The obstructions go once it is routed. The router's own check counts them against the
+# is routed again while an obstruction covers the trunk wire grown by double spacing, so that the net's
+# metal lies at least double spacing from the trunk, at a corner too. The obstructions go once it is
+# routed. The router's own check counts them against the
 # trunk's metal as well, which it cannot repair, since the trunk has no guides in that call.
 proc box_distance {a b} {
     lassign $a axl ayl axh ayh
@@ -404,11 +404,10 @@ if {$pass eq "trunk"} {
     # (clknet_4_0_0_u_pair.shadow[2].shadow_clk 0.86 um off its guide column, a trial on f6t). So the
     # obstructions cover each such leaf's guides grown by one global-routing cell (7.2 um), less 1.5 um round
     # each pin of its cells. Each trunk wire that a signal net comes nearer to than double spacing is
-    # covered by an obstruction grown by its layer's spacing, so that the net's metal, kept a spacing from
-    # it, lies at least double spacing from the trunk, at a corner too; the router keeps the trunks' double
-    # spacing along a run but not at a corner. Leaves and signal nets are routed in one call: routed in
-    # passes of their own, leaves first, two signal nets were left shorted to leaves on Metal2 (a trial on
-    # f6s).
+    # covered by an obstruction, so that the net's metal lies at least double spacing from the trunk, at a
+    # corner too; the router keeps the trunks' double spacing along a run but not at a corner. Leaves and
+    # signal nets are routed in one call: routed in passes of their own, leaves first, two signal nets were
+    # left shorted to leaves on Metal2 (a trial on f6s).
     #   A leaf whose guides cross the keep-out, where Metal1 to Metal3 are obstructed, reaches across it
     # only on Metal4 and Metal5: under obstructions over their grown guides, two such leaves were routed
     # round the keep-out's corner into a Metal2 spacing violation and a Metal3 short against its
@@ -467,11 +466,13 @@ if {$pass eq "trunk"} {
     }
     set leaf_obstructions [llength $obstructions]
     puts "leaves whose guides cross a Metal1 to Metal3 obstruction: [llength $across] ([names $across])"
+    # Grown by a single spacing, such an obstruction left net10269's Via4 landing 0.145 um from it and 0.355 um
+    # from the trunk (run f6u), so it is grown by double spacing.
     foreach net $movable {
         foreach entry [dict values [dict get $near $net]] {
             lassign $entry name box
             set layer [$tech findLayer $name]
-            set grow [$layer getSpacing]
+            set grow [expr {2 * [$layer getSpacing]}]
             lassign $box xl yl xh yh
             lappend obstructions [odb::dbObstruction_create $block $layer [expr {$xl - $grow}] [expr {$yl - $grow}] \
                 [expr {$xh + $grow}] [expr {$yh + $grow}]]
