@@ -274,11 +274,12 @@ proc register_slacks {insts} {
 lassign [clock_report "before the change"] skew_before port_before
 
 # leaf buffers across the keep-out
-# The tree builder clustered three leaves of registers south of the keep-out under buffers placed on its
-# east side (run f6u). On Metal2 and Metal3 such a leaf must run round the keep-out's corner, where the
-# router found no room, so it crossed the keep-out on Metal4 and Metal5. A leaf buffer whose straight
-# line to the mean of its sinks crosses a Metal1 to Metal3 obstruction, while no line from that mean to
-# one of its sinks does, is moved to the mean. Its input trunk, on Metal4 and Metal5, takes the longer way.
+# The tree builder clustered leaves of registers south of the keep-out under buffers placed on its east
+# side (run f6u). On Metal2 and Metal3 such a leaf must run round the keep-out's corner, where the router
+# found no room, so it crossed the keep-out on Metal4 and Metal5. The sinks whose straight line from the
+# leaf buffer crosses a Metal1 to Metal3 obstruction get a buffer at their mean, provided that no line from
+# that mean to one of them does: the leaf buffer itself is moved there when that holds for all its sinks,
+# and otherwise a copy of it, fed from the same trunk, takes them (run f6v left one such leaf on Metal4).
 proc crosses {x0 y0 x1 y1 box} {
     lassign $box xl yl xh yh
     set steps 400
@@ -289,6 +290,12 @@ proc crosses {x0 y0 x1 y1 box} {
     }
     return 0
 }
+proc crosses_any {x0 y0 x1 y1} {
+    foreach box $::keepouts {
+        if {[crosses $x0 $y0 $x1 $y1 $box]} { return 1 }
+    }
+    return 0
+}
 set keepouts {}
 foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
@@ -296,35 +303,63 @@ foreach obstruction [$block getObstructions] {
     lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 set moved_leaves {}
+set split_leaves {}
 foreach inst [$block getInsts] {
     if {![is_buffer $inst]} continue
     set output [output_of $inst]
     if {$output eq "NULL" || [$output getSigType] ne "CLOCK" || ![drives_sinks $output]} continue
-    set sinks [leaf_sinks $inst]
-    set points [lmap iterm $sinks {lrange [$iterm getAvgXY] 1 2}]
-    set mean_x [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]]] / [llength $points])}]
-    set mean_y [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]]] / [llength $points])}]
     lassign [[driver_of $output] getAvgXY] - x y
-    set across 0
-    set split 0
-    foreach box $keepouts {
-        if {[crosses $x $y $mean_x $mean_y $box]} { set across 1 }
-        foreach point $points {
-            if {[crosses $mean_x $mean_y {*}$point $box]} { set split 1 }
-        }
+    set sinks [leaf_sinks $inst]
+    set beyond {}
+    foreach iterm $sinks {
+        lassign [$iterm getAvgXY] - sink_x sink_y
+        if {[crosses_any $x $y $sink_x $sink_y]} { lappend beyond $iterm }
     }
-    if {!$across || $split} continue
-    set before [sinks_mean $sinks]
-    set origin [$inst getOrigin]
+    if {[llength $beyond] == 0} continue
+    set mean_x [expr {round([::tcl::mathop::+ 0.0 {*}[lmap iterm $beyond {lindex [$iterm getAvgXY] 1}]] / [llength $beyond])}]
+    set mean_y [expr {round([::tcl::mathop::+ 0.0 {*}[lmap iterm $beyond {lindex [$iterm getAvgXY] 2}]] / [llength $beyond])}]
+    set split 0
+    foreach iterm $beyond {
+        if {[crosses_any $mean_x $mean_y {*}[lrange [$iterm getAvgXY] 1 2]]} { set split 1 }
+    }
+    if {$split} {
+        puts "[$inst getName]: [llength $beyond] sinks across the keep-out lie on both sides of their mean, left as it is"
+        continue
+    }
+    set before [sinks_mean $beyond]
     set master [$inst getMaster]
-    $inst setOrigin [expr {$mean_x - [$master getWidth] / 2}] [expr {$mean_y - [$master getHeight] / 2}]
-    update_nets [list [[buffer_input $inst] getNet] $output]
-    lappend moved_leaves $inst
-    puts [format "%s: moved from (%.1f %.1f) to its sinks' mean (%.1f %.1f), sinks %.3f to %.3f ns" [$inst getName] \
-        [ord::dbu_to_microns [lindex $origin 0]] [ord::dbu_to_microns [lindex $origin 1]] \
-        [ord::dbu_to_microns $mean_x] [ord::dbu_to_microns $mean_y] $before [sinks_mean $sinks]]
+    set origin [list [expr {$mean_x - [$master getWidth] / 2}] [expr {$mean_y - [$master getHeight] / 2}]]
+    set input [buffer_input $inst]
+    if {[llength $beyond] == [llength $sinks]} {
+        $inst setOrigin {*}$origin
+        update_nets [list [$input getNet] $output]
+        lappend moved_leaves $inst
+        set label "moved"
+    } else {
+        set number [expr {[llength $split_leaves] + 1}]
+        set copy [odb::dbInst_create $block $master clkbuf_keepout_$number]
+        set net [odb::dbNet_create $block clknet_keepout_$number]
+        $net setSigType CLOCK
+        foreach iterm [$copy getITerms] {
+            set mterm [$iterm getMTerm]
+            if {[$mterm getSigType] in {POWER GROUND}} continue
+            if {[$mterm getIoType] eq "INPUT"} { $iterm connect [$input getNet] } else { $iterm connect $net }
+        }
+        foreach iterm $beyond {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        $copy setOrigin {*}$origin
+        $copy setPlacementStatus PLACED
+        update_nets [list [$input getNet] $output $net]
+        lappend split_leaves $copy
+        set label "split to [$copy getName]"
+    }
+    puts [format "%s: %d of %d sinks across the keep-out, %s at their mean (%.1f %.1f), sinks %.3f to %.3f ns" \
+        [$inst getName] [llength $beyond] [llength $sinks] $label [ord::dbu_to_microns $mean_x] \
+        [ord::dbu_to_microns $mean_y] $before [sinks_mean $beyond]]
 }
-puts "leaf buffers moved across the keep-out: [llength $moved_leaves]"
+puts "leaf buffers across the keep-out: [llength $moved_leaves] moved, [llength $split_leaves] copies added"
 lassign [clock_report "after the leaf moves"] skew_moved port_moved
 
 set arrivals [clk_arrivals]
