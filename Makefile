@@ -41,7 +41,7 @@ $(eval $(call stamp_rule,detail_place,flow/detail_place.tcl))
 COMMON = $(STAMPS)/common.sum $(KIT)/kit.done
 
 .PHONY: all kit synth floorplan place timing check-floorplan test-check-floorplan early ci picture clean-flow \
-	function bench-k8 bench-bad model-test cases cases-check signoff signed-picture signed-views
+	function bench-k8 bench-bad pairing-proof model-test cases cases-check signoff signed-picture signed-views
 
 all: place
 
@@ -116,6 +116,14 @@ bench-k8:
 # the bench on copies of the RTL with planted faults in the guard, the tie order and the extraction latency
 bench-bad:
 	tests/cases/check_bench_bad.sh build/bench/bad
+
+# proof that the pairing logic is idle through every down-chirp readout, on a copy of the RTL with its clock
+# gates written as enables and its memories and register file as free values
+FORMAL = build/formal/pairing
+
+pairing-proof:
+	python3 tests/formal/pairing_model.py $(FORMAL)
+	cd $(FORMAL) && sby -f pairing.sby
 
 # reference model self-test
 model-test:

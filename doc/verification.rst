@@ -580,3 +580,16 @@ survivors:
   reaches the pair evaluators 13 cycles after the load starts, one cycle
   after the last entry of the previous down list, and the fault is still
   not seen.
+
+The term of the first-in-spectrum flag is covered by a proof instead.
+``make pairing-proof`` runs SymbiYosys with ``abc pdr`` at K = 4 on a copy
+of the RTL (``tests/formal/pairing_model.py``) in which each clock gate is
+an enable on ``clk``, ``scan_en`` and ``test_mode`` are 0, and ``rst_n`` is
+low in the first cycle. The memories, the register file, the sums, the
+floor, the list lengths, the pair masks, the ends of the dechirp and
+transform passes and the choice of block are free values in the copy. This
+only adds behaviours, so what holds for the copy holds for the design. The
+proof shows in about 9 minutes that no pick is in flight at the last bin of
+a down-chirp readout, so the term never acts. The mutant check of the
+sign-off still counts a fault in it as a survivor, because its own proof
+does not finish.
