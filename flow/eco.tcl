@@ -37,7 +37,7 @@ proc signatures {} {
 
 set before [signatures]
 set masters {}
-foreach inst [$block getInsts] { dict set masters [$inst getName] [list [[$inst getMaster] getName] [$inst getOrigin]] }
+foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
 
 # extracted parasitics of the frozen layout
 # Sign-off times every corner on one extraction, which the flow writes as the typical one, so hold is read
@@ -124,11 +124,11 @@ add_global_connection -net VSS -ground -pin_pattern {^VSS$}
 global_connect
 report_stage 5_3_eco_repaired
 
-# Cells that the change left alone are locked while the new, resized and moved ones are legalized.
+# Cells that the change left alone are locked while the new and resized ones are legalized.
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $masters $name] && [dict get $masters $name] eq [list [[$inst getMaster] getName] [$inst getOrigin]] \
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName] \
         && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
