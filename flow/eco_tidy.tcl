@@ -553,9 +553,9 @@ if {$pass eq "trunk"} {
     # two clock buffers' outputs (DRT-1231, a trial of the stage on f6), and with holes 1.5 um round every
     # pin of the leaves' cells they left 8, with runs just outside the guides
     # (clknet_4_0_0_u_pair.shadow[2].shadow_clk 0.86 um off its guide column, a trial on f6t). So the
-    # obstructions cover each such leaf's guides grown by two global-routing cells (14.4 um), less 1.5 um
-    # round each pin of its cells. Grown by one cell, they left clknet_3_4_0_u_pair.slot[0].slot_clk with a
-    # Metal4 run 9 um beside its guides (run f6v). Each trunk wire that a signal net comes nearer to than double spacing is
+    # obstructions cover each such leaf's guides grown by one global-routing cell (7.2 um), less 1.5 um round
+    # each pin of its cells. Grown by two cells, they left 11 shorts on Metal2 and Metal3 among the signal
+    # nets round the moved leaf buffers' trunks (sign-off's routing check on a first build of run f6w). Each trunk wire that a signal net comes nearer to than double spacing is
     # covered by an obstruction, so that the net's metal lies at least double spacing from the trunk, at a
     # corner too; the router keeps the trunks' double spacing along a run but not at a corner. Leaves and
     # signal nets are routed in one call: routed in passes of their own, leaves first, two signal nets were
@@ -572,7 +572,7 @@ if {$pass eq "trunk"} {
         lappend blockages [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]]
     }
     set obstructions {}
-    set grow [ord::microns_to_dbu 14.4]
+    set grow [ord::microns_to_dbu 7.2]
     set hole [ord::microns_to_dbu 1.5]
     set margin [ord::microns_to_dbu 1.0]
     set across {}
