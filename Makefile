@@ -41,7 +41,8 @@ $(eval $(call stamp_rule,detail_place,flow/detail_place.tcl))
 COMMON = $(STAMPS)/common.sum $(KIT)/kit.done
 
 .PHONY: all kit synth floorplan place timing check-floorplan test-check-floorplan early ci picture clean-flow \
-	function bench-k8 bench-bad pairing-proof model-test cases cases-check signoff signed-picture signed-views
+	function bench-k8 bench-bad pairing-proof pairing-proof-bad model-test cases cases-check signoff signed-picture \
+	signed-views
 
 all: place
 
@@ -124,6 +125,9 @@ FORMAL = build/formal/pairing
 pairing-proof:
 	python3 tests/formal/pairing_model.py $(FORMAL)
 	cd $(FORMAL) && sby -f pairing.sby
+
+pairing-proof-bad:
+	tests/formal/pairing_proof_bad.sh $(FORMAL)_bad
 
 # reference model self-test
 model-test:

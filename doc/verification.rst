@@ -590,6 +590,9 @@ floor, the list lengths, the pair masks, the ends of the dechirp and
 transform passes and the choice of block are free values in the copy. This
 only adds behaviours, so what holds for the copy holds for the design. The
 proof shows in about 9 minutes that no pick is in flight at the last bin of
-a down-chirp readout, so the term never acts. The mutant check of the
-sign-off still counts a fault in it as a survivor, because its own proof
-does not finish.
+a down-chirp readout, so the term never acts. ``make pairing-proof-bad``
+runs the same proof on a copy in which the sequencer issues the list load
+and starts the down-chirp readout without waiting for the pairing logic to
+be idle: the proof fails there with a counterexample of 1,706 steps, found
+in 50 minutes. The mutant check of the sign-off still counts a fault in the
+term as a survivor, because its own proof does not finish.

@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
-"""usage: tests/formal/pairing_model.py OUT
+"""usage: tests/formal/pairing_model.py OUT [SOURCE_ROOT]
 
-Writes the copy of the RTL that tests/formal/pairing.sby proves, with the proof files beside it. Every
-clock gate becomes an enable on clk, which is what the latch gate does with scan_en at 0. The memories and
-the register file become free values.
+Writes the copy of the RTL under SOURCE_ROOT (the checkout by default) that tests/formal/pairing.sby
+proves, with the proof files beside it. Every clock gate becomes an enable on clk, which is what the latch
+gate does with scan_en at 0. The memories and the register file become free values.
 """
 
 import json
@@ -47,9 +47,10 @@ def free_values(text):
 
 
 def main():
-    if len(sys.argv) != 2:
+    if len(sys.argv) not in (2, 3):
         sys.exit(__doc__.strip())
     out = pathlib.Path(sys.argv[1])
+    source_root = pathlib.Path(sys.argv[2] if len(sys.argv) == 3 else ".")
     model = out / "model"
     if out.exists():
         shutil.rmtree(out)
@@ -58,7 +59,7 @@ def main():
 
     for file in json.load(open("design.json"))["files"]:
         path = pathlib.Path(file)
-        text = path.read_text()
+        text = (source_root / path).read_text()
         if path.stem == "acq_clock_gate":
             continue
         if path.stem.startswith(FREE):
