@@ -8,14 +8,14 @@ The specification is `doc/spec.rst` with `doc/interface.rst`; the integration no
 
 ## Status
 
-The delivered layout is run f6u: the flow of run f6 (commit 05cc914) and the ECO stage of this commit on its routed database, built on a clean clone ("ECO tidy passes with trunk groups and grown leaf obstructions: run f6u" in `runs/`). **`signoff run signoff/chirp_acq_eco.toml --record` gives SIGNOFF PASS on f6u** (30 checks, out folder `build/signoff/chirp_acq_eco_record`, recorded in `runs/signoff.csv`): setup, hold, slew, capacitance and fanout in both modes at the slow, typical and fast corners, DRC, LVS, antennas, IR drop, equivalence, crossings, the frozen logic, ports and pins of f6, the bench on RTL and netlists, coverage and mutants. The ECO stage routes the clock trunks first and alone, so that they reach their pins by via stacks, then the other nets in passes of their own; it feeds the macro clock pins for the plan's lead and trims the feeds against the skew on the extracted layout; two tidy passes then route again the trunks left on Metal2 and Metal3, with the trunks that cover their pins, and the leaves left on Metal4 and Metal5 under obstructions over their guides, and keep signal nets from the trunks' corners. All nine macros lie within the lead of 0.1 to 0.3 ns, and clk skew, port registers and clock slew pass. One own check still misses, so release 1.0 is not declared: the clock-trunk report has 7 findings (f6t: 21, f6s: 70, f6e: 1,545): no trunk wire is on Metal2 or Metal3; 6 leaf wires on Metal4 and Metal5 on 3 leaves whose buffers stand east of the keep-out and whose registers lie south of it, so that on Metal2 and Metal3 they would have to run round its corner (a first build that forced them there failed sign-off's routing and DRC checks at that corner); and one signal net 0.355 um from a trunk wire in a crowded spot. `make signoff` on the same build read SIGNOFF PASS in its own sign-off (31 checks, the record within 2%, `rebuilt` equal to the committed views and report), and every own check but the clock-trunk report passed. `signoff/pending` lists each open item with its figure and cause. The RTL and the outline (2,205.63 x 1,470.42 um) are frozen.
+The delivered layout is run f6u: the flow of run f6 (commit 05cc914) and the ECO stage of this commit on its routed database, built on a clean clone ("ECO tidy passes with trunk groups and grown leaf obstructions: run f6u" in `runs/`). **`signoff run signoff/chirp_acq_eco.toml --record` gives SIGNOFF PASS on f6u** (30 checks, out folder `build/signoff/chirp_acq_eco_record`, recorded in `runs/signoff.csv`): setup, hold, slew, capacitance and fanout in both modes at the slow, typical and fast corners, DRC, LVS, antennas, IR drop, equivalence, crossings, the frozen logic, ports and pins of f6, the bench on RTL and netlists, coverage and mutants. The ECO stage routes the clock trunks first and alone, so that they reach their pins by via stacks, then the other nets in passes of their own; it feeds the macro clock pins for the plan's lead and trims the feeds against the skew on the extracted layout; two tidy passes then route again the trunks left on Metal2 and Metal3, with the trunks that cover their pins, and the leaves left on Metal4 and Metal5 under obstructions over their guides, and keep signal nets from the trunks' corners. All nine macros lie within the lead of 0.1 to 0.3 ns, and clk skew, port registers and clock slew pass. One own check still misses, so release 1.0 is not declared: the clock-trunk report has 7 findings (f6t: 21, f6s: 70, f6e: 1,545): no trunk wire is on Metal2 or Metal3; 6 leaf wires on Metal4 and Metal5 on 3 leaves whose buffers stand east of the keep-out and whose registers lie south of it, so that on Metal2 and Metal3 they would have to run round its corner (a first build that forced them there failed sign-off's routing and DRC checks at that corner); and one signal net 0.355 um from a trunk wire in a crowded spot. `make signoff` on the same build read SIGNOFF PASS in its own sign-off (31 checks, the record within 2%, `rebuilt` equal to the committed views and report), and every own check but the clock-trunk report passed. Two later runs moved the buffers of those three leaves to their registers' side and failed sign-off ("Leaf buffers across the keep-out: runs f6v and f6w" in `runs/`): moved in the ECO's first pass (run f6v), they left 2 findings, but every later pass then routed otherwise and setup at slow read -0.089 ns; moved or copied in the tidy trunk pass (run f6w), they left 1 finding, but the leaf pass left 8 shorts on Metal2 and Metal3 among the signal nets round their trunks. The stage therefore keeps f6u's scripts. `signoff/pending` lists each open item with its figure and cause. The RTL and the outline (2,205.63 x 1,470.42 um) are frozen.
 
 The clean clone was laid at commit 9173e75; its `make final` rebuilt f6's flow byte for byte, and its `make eco` after later commits resumed the ECO stage from the pass whose script had changed, last at commit a4bbc58 from the tidy passes. An uninterrupted `make signoff` of f6s (commit 9d1d70f) on a fresh clone took 183 minutes at eight threads and rebuilt f6s's routed ECO database, netlist, DEF and abstract byte for byte; its sign-off read SIGNOFF PASS (31 checks, the record within 2%), and only the clock-trunk report failed. An uninterrupted `make signoff` of commit 57544f3 (f6t's stage) on another fresh clone took 205 minutes at eight threads, beside other runs: its sign-off read SIGNOFF PASS (31 checks, the record within 2%, `rebuilt` equal to f6t's committed views and clock-trunk report), its GDS was f6t's size to the byte, and again only the clock-trunk report failed (21 findings). No uninterrupted run of f6u's stage has been made; f6u resumes f6t's databases at the tidy passes. That clone, resumed at the tidy passes with this stage, rebuilt f6u's netlist, DEF, abstract and timing views byte for byte and its GDS but for the dates, and its sign-off read SIGNOFF PASS (31 checks, the record within 2%, `rebuilt` equal).
 
 | area | state |
 |---|---|
 | RTL | frozen at `CANDIDATES` = 4; the bench also runs at K = 8 for the report latency |
-| testbench | 12 runs on RTL and netlists, all pass; lines 99.8%, branches 98.2%; mutants 90% and 85% caught; survivors 7, 8, 28, 98, 102 and 109 listed with reasons, none proved |
+| testbench | 12 runs on RTL and netlists, all pass; lines 99.8%, branches 98.2%; mutants 90% and 85% caught; survivors 7, 8, 28, 98, 102 and 109 listed with reasons; the term of survivor 102 is shown never to act by `make pairing-proof` (SymbiYosys, about 5 to 9 minutes), which fails on a broken copy (`make pairing-proof-bad`, 50 minutes) |
 | flow | synthesis to GDS, about 1 h 15 min at 8 threads, then the ECO stage on the routed database in seven passes (about 1 h 35 min) and the hand-off views of its result |
 | own checks | floorplan (28 items), four-state reset, scan shift, clock skew, clock slew, port registers, macro clock lead, clock-trunk report, abstract, timing views, run-time kit and keep-out power, each seen failing on a planted fault or on the layout |
 
@@ -63,6 +63,7 @@ The project needs the installed tools of the machine, which no package registry 
 | OpenROAD | floorplan, scan, power grid, placement, clock tree, routing, ECO |
 | Verilator | the testbench |
 | Icarus Verilog 13 | the four-state reset simulation and the scan shift simulation |
+| SymbiYosys (SBY 0.68) with Yosys and ABC | the pairing proof (`make pairing-proof`, `make pairing-proof-bad`), not part of `make ci` |
 | KLayout | GDS and the layout picture |
 | Python 3 with NumPy | the reference model and case generator |
 | IHP SG13G2 PDK (`$PDK_ROOT/ihp-sg13g2`) | cells and SRAM macros |
