@@ -133,6 +133,20 @@ router spends its iterations on markers that it cannot repair. Round the
 moved buffers, where 150 signal nets were cleared (f6u: 58), it did not
 resolve the shorts in six iterations.
 
+A mend pass between the leaf pass and the port pass was then tried on that
+build (a script in a scratch folder, not committed): in a session of its
+own it took the signal nets named in a violation between two nets of the
+leaf pass's report, gave them no obstructions, and routed them again, with
+up to three calls, each call's report naming the nets of the next. The
+first call, with 12 nets, cleared 9 of the shorts and spacing violations
+(712 markers at its first iteration, 651 from the third on, the rest the
+trunks' read-back markers), and found two Metal3 shorts of ``net11505``, which
+the leaf pass had routed, against ``_36407_`` and ``net9794`` at (982.08,
+545.16) and (982.08, 546.84) um, which the leaf pass's report did not
+list. The second and third calls, with those three nets, left both shorts
+at the same places, with the read-back markers counted twice (1,300). The
+trial was stopped there, and the pass was not added to the stage.
+
 Commit 22e8b55 gives the tidy passes back their f6u form, so the committed
 stage rebuilds run f6u, whose sign-off passes, and f6u stays the delivered
 layout with its 7 findings.
