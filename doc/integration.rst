@@ -386,7 +386,10 @@ and clock registers south of it. Over the keep-out only Metal4 and Metal5
 may run, so they cross it there; routed round its corner on Metal2 and
 Metal3 under obstructions, two of them broke Metal2 spacing and shorted
 against the keep-out on Metal3 (a first build of f6u, run record "ECO tidy
-passes with trunk groups and grown leaf obstructions: run f6u"). Their wires
+passes with trunk groups and grown leaf obstructions: run f6u"). Moved to
+their registers' side, their buffers failed sign-off on setup or on shorts
+round their trunks (run record "Leaf buffers across the keep-out: runs f6v
+and f6w"). Their wires
 over the keep-out are block metal on Metal4 and Metal5, which the keep-out
 leaves to the block (Monitor keep-out).
 

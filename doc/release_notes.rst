@@ -158,17 +158,20 @@ attempts, and in the integration notes (Open items).
        on 3 leaves whose buffers stand east of the keep-out and whose
        registers lie south of it: on Metal2 and Metal3 they must run round
        the keep-out's corner, where the router, forced there, left a spacing
-       violation and a short (a first build of f6u); moving those buffers is
-       not part of the ECO stage. One signal net 0.355 um from a trunk wire,
-       in a spot shared by three trunks and 13 other signal nets
+       violation and a short (a first build of f6u). Moved to their
+       registers' side, those buffers left 1 or 2 findings but failed
+       sign-off on setup (run f6v) or on shorts round their trunks (run
+       f6w). One signal net 0.355 um from a trunk wire, in a spot shared by
+       three trunks and 13 other signal nets
    * - ECO stage not incremental
      - 9,219 nets rerouted, run f6u (sign-off ``frozen``; f6t the same)
      - the router rewrites routed trunks that it reads back and once dropped
        the Metal4 run from the ``pclk`` pin, so every trunk is routed again,
        alone, and the signal nets beside trunk pins with it
    * - mutant survivor 98, and survivors 7, 8, 28, 102 and 109
-     - 6 survivors listed, none proved; mutants caught 90% and 85% against
-       85% and 70%
+     - 6 survivors listed; mutants caught 90% and 85% against 85% and 70%.
+       The term of survivor 102 is shown never to act by ``make
+       pairing-proof``, which sign-off's count does not read
      - not visible at the ports (verification plan, Limits of the bench)
    * - release 1.0
      - not declared
