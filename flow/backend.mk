@@ -11,6 +11,7 @@ $(eval $(call stamp_rule,eco,flow/eco.tcl flow/eco_clock.tcl flow/eco_guides.tcl
 $(eval $(call stamp_rule,eco_route,flow/eco_route.tcl flow/eco_guides.tcl))
 $(eval $(call stamp_rule,eco_trim,flow/eco_trim.tcl))
 $(eval $(call stamp_rule,eco_tidy,flow/eco_tidy.tcl flow/eco_guides.tcl scripts/geometry.tcl))
+$(eval $(call stamp_rule,eco_mend,flow/eco_mend.tcl flow/eco_guides.tcl scripts/geometry.tcl))
 $(eval $(call stamp_rule,eco_port,flow/eco_port.tcl flow/eco_guides.tcl))
 BACKEND = $(STAMPS)/backend.sum $(COMMON)
 SRAMS = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')
@@ -115,7 +116,11 @@ $(ECO_RESULTS)/5_3_eco_leaf.odb: $(ECO_RESULTS)/5_3_eco_tidy.odb $(STAMPS)/eco_t
 	ECO_TIDY_PASS=leaf FLOW_BUILD=$(ECO_BUILD) openroad -exit -no_init -threads $(THREADS) flow/eco_tidy.tcl \
 		2>&1 | tee $(ECO_BUILD)/logs/5_3_eco_leaf.log
 
-$(ECO_RESULTS)/5_2_detail_route.odb: $(ECO_RESULTS)/5_3_eco_leaf.odb $(STAMPS)/eco_port.sum $(BACKEND)
+$(ECO_RESULTS)/5_3_eco_mend.odb: $(ECO_RESULTS)/5_3_eco_leaf.odb $(STAMPS)/eco_mend.sum $(BACKEND)
+	FLOW_BUILD=$(ECO_BUILD) openroad -exit -no_init -threads $(THREADS) flow/eco_mend.tcl \
+		2>&1 | tee $(ECO_BUILD)/logs/5_3_eco_mend.log
+
+$(ECO_RESULTS)/5_2_detail_route.odb: $(ECO_RESULTS)/5_3_eco_mend.odb $(STAMPS)/eco_port.sum $(BACKEND)
 	FLOW_BUILD=$(ECO_BUILD) openroad -exit -no_init -threads $(THREADS) flow/eco_port.tcl \
 		2>&1 | tee $(ECO_BUILD)/logs/5_3_eco_port.log
 

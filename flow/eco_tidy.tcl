@@ -7,7 +7,9 @@
 # spacing to a signal net, at their corners. Two passes follow the diode pass, each with one call of the
 # router in a session of its own: in a trial session with several calls, each later call counted the
 # trunks' read-back markers again (654, then 3,198, 5,747 and 11,062), each iteration over them slower.
-# - trunk (ECO_TIDY_PASS=trunk): such trunks are routed again alone with Metal4 as the lowest routing
+# - trunk (ECO_TIDY_PASS=trunk): leaf buffers whose sinks lie across the keep-out are first moved or
+#   copied to those sinks' side. Such trunks, and the trunks that feed those buffers, are then routed
+#   again alone with Metal4 as the lowest routing
 #   layer, each with the trunks whose Metal4 or Metal5 wires cover its input pins, after the signal nets
 #   with metal on Metal2 to Metal4 within 0.6 um of their pins lose their wires, as round the trunk pins
 #   in the trunk pass. A group in which a trunk then breaks the antenna rule, or comes nearer than double
@@ -35,6 +37,7 @@ switch $pass {
 }
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
+source flow/clock_tree.tcl
 
 # layers of a net's wire segments that have a length, which leaves out via landing pads and patches
 proc segment_layers {net} {
@@ -108,9 +111,9 @@ proc names {nets} { return [join [lmap net $nets {$net getName}] { }] }
 # signal nets nearer than double spacing to a trunk wire on Metal4 or Metal5
 # The router keeps the trunks' double spacing along a run but not at a corner: run f6s's report listed 17
 # trunk wires 0.355 to 0.416 um from eight signal nets, at the corners. Each such net loses its wires and
-# is routed again while an obstruction covers the trunk wire grown by its layer's spacing, so that the
-# net's metal, kept a spacing from the obstruction, lies at least double spacing from the trunk, at a
-# corner too. The obstructions go once it is routed. The router's own check counts them against the
+# is routed again while an obstruction covers the trunk wire grown by double spacing, so that the net's
+# metal lies at least double spacing from the trunk, at a corner too. The obstructions go once it is
+# routed. The router's own check counts them against the
 # trunk's metal as well, which it cannot repair, since the trunk has no guides in that call.
 proc box_distance {a b} {
     lassign $a axl ayl axh ayh
@@ -260,6 +263,137 @@ foreach net [$block getNets] {
 }
 
 if {$pass eq "trunk"} {
+    # leaf buffers across the keep-out
+    # The tree builder clustered leaves of registers south of the keep-out under buffers placed on its east
+    # side. On Metal2 and Metal3 such a leaf must run round the keep-out's corner, where the router found no
+    # room, so three of them crossed the keep-out on Metal4 and Metal5 (run f6u). The sinks whose straight
+    # line from the leaf buffer crosses a Metal1 to Metal3 obstruction get a buffer at their mean, provided
+    # that no line from that mean to one of them does: the leaf buffer itself is moved there when that holds
+    # for all its sinks, and otherwise a copy of it, fed from the same trunk, takes them. Done in the ECO's
+    # first pass, the move changed the routing of every pass after it, and the worst setup path with it
+    # (run f6v), so it is done here, where only these nets and those round the trunks' pins are routed again.
+    proc crosses {x0 y0 x1 y1} {
+        foreach box $::keepouts {
+            lassign $box xl yl xh yh
+            for {set i 0} {$i <= 400} {incr i} {
+                set x [expr {$x0 + ($x1 - $x0) * $i / 400.0}]
+                set y [expr {$y0 + ($y1 - $y0) * $i / 400.0}]
+                if {$x > $xl && $x < $xh && $y > $yl && $y < $yh} { return 1 }
+            }
+        }
+        return 0
+    }
+    proc buffer_input {inst} {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { return $iterm }
+        }
+        return NULL
+    }
+    set keepouts {}
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        if {[$obstruction getInstance] ne "NULL" || [[$box getTechLayer] getName] ne "Metal2"} continue
+        lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set origins {}
+    foreach inst [$block getInsts] { dict set origins $inst [$inst getOrigin] }
+    set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+    global_route -start_incremental
+    set placed {}
+    set fed_trunks {}
+    set keepout_leaves {}
+    set copies 0
+    foreach inst [$block getInsts] {
+        if {![is_buffer $inst]} continue
+        set output [output_of $inst]
+        if {$output eq "NULL" || [$output getSigType] ne "CLOCK" || ![drives_sinks $output]} continue
+        lassign [[driver_of $output] getAvgXY] - x y
+        set sinks {}
+        foreach iterm [$output getITerms] {
+            if {[$iterm isInputSignal] && [is_sink [$iterm getInst]]} { lappend sinks $iterm }
+        }
+        set beyond {}
+        foreach iterm $sinks {
+            if {[crosses $x $y {*}[lrange [$iterm getAvgXY] 1 2]]} { lappend beyond $iterm }
+        }
+        if {[llength $beyond] == 0} continue
+        set mean_x [expr {round([::tcl::mathop::+ 0.0 {*}[lmap iterm $beyond {lindex [$iterm getAvgXY] 1}]] / [llength $beyond])}]
+        set mean_y [expr {round([::tcl::mathop::+ 0.0 {*}[lmap iterm $beyond {lindex [$iterm getAvgXY] 2}]] / [llength $beyond])}]
+        set split 0
+        foreach iterm $beyond {
+            if {[crosses $mean_x $mean_y {*}[lrange [$iterm getAvgXY] 1 2]]} { set split 1 }
+        }
+        if {$split} {
+            puts "[$inst getName]: [llength $beyond] sinks across the keep-out lie on both sides of their mean, left as it is"
+            continue
+        }
+        set master [$inst getMaster]
+        set origin [list [expr {$mean_x - [$master getWidth] / 2}] [expr {$mean_y - [$master getHeight] / 2}]]
+        set trunk [[buffer_input $inst] getNet]
+        if {[llength $beyond] == [llength $sinks]} {
+            $inst setOrigin {*}$origin
+            lappend placed $inst
+            lappend keepout_leaves $output
+            set label "moved"
+        } else {
+            incr copies
+            set copy [odb::dbInst_create $block $master clkbuf_keepout_$copies]
+            set net [odb::dbNet_create $block clknet_keepout_$copies]
+            $net setSigType CLOCK
+            foreach iterm [$copy getITerms] {
+                set mterm [$iterm getMTerm]
+                if {[$mterm getSigType] in {POWER GROUND}} continue
+                if {[$mterm getIoType] eq "INPUT"} { $iterm connect $trunk } else { $iterm connect $net }
+            }
+            foreach iterm $beyond {
+                $iterm disconnect
+                $iterm connect $net
+            }
+            $copy setOrigin {*}$origin
+            $copy setPlacementStatus PLACED
+            lappend placed $copy
+            lappend keepout_leaves $output $net
+            set label "copied to [$copy getName]"
+        }
+        lappend fed_trunks $trunk
+        puts [format "%s: %d of %d sinks across the keep-out, %s at their mean (%.1f %.1f)" [$inst getName] \
+            [llength $beyond] [llength $sinks] $label [ord::dbu_to_microns $mean_x] [ord::dbu_to_microns $mean_y]]
+    }
+    set fed_trunks [lsort -unique $fed_trunks]
+    puts "leaf buffers moved or copied across the keep-out: [llength $placed]"
+
+    # Cells that the step left alone are locked while the moved and copied ones are legalized.
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {$inst in $placed || [$inst getPlacementStatus] ne "PLACED"} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    check_placement -verbose
+    add_global_connection -net VDD -power -pin_pattern {^VDD$}
+    add_global_connection -net VSS -ground -pin_pattern {^VSS$}
+    global_connect
+    global_route -end_incremental
+    foreach inst $placed {
+        lassign [$inst getOrigin] x y
+        puts [format "%s placed at (%.1f %.1f)" [$inst getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    }
+
+    # The global router takes the wires of the nets whose pins moved, and a net without wires is routed by
+    # any call of the detailed router, here on Metal4 and Metal5. So these leaves get their loads back only
+    # after this pass's router call, and the leaf pass routes them.
+    set held_loads {}
+    foreach net $keepout_leaves {
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} { lappend loads $iterm }
+        }
+        foreach iterm $loads { $iterm disconnect }
+        lappend held_loads $net $loads
+    }
+
     # A trunk routed alone on Metal4 and Metal5 can break the antenna rule on Metal4: on f6s, the trimmed
     # trunk clknet_3_3_0_clk_regs ran 330 um on Metal4 into its buf_4's input (ratio 441, limit 200), and
     # the router joined both diodes that repair_antennas placed beside the pin on Metal5, above the run,
@@ -270,6 +404,8 @@ if {$pass eq "trunk"} {
     # Metal5 gets them back, as the diode pass routed them.
     set low_trunks [off_layers $trunks]
     puts "trunks with wires on Metal2 or Metal3: [llength $low_trunks] ([names $low_trunks])"
+    puts "trunks that feed moved or copied leaf buffers: [llength $fed_trunks] ([names $fed_trunks])"
+    set low_trunks [lsort -unique [concat $low_trunks $fed_trunks]]
     # Each such trunk is routed again in a group with the trunks that cover its input pins, so that the
     # router can move those too. A group keeps or gets back its members' earlier wires together, since a
     # member's earlier wires may lie where another member's new ones now run.
@@ -293,7 +429,7 @@ if {$pass eq "trunk"} {
         set old {}
         foreach net $grouped {
             set wire [$net getWire]
-            $wire detach
+            if {$wire ne "NULL"} { $wire detach }
             dict set old $net $wire
         }
         # A trunk with antenna diodes whose input pin nearest to a diode lies more than 100 um above or below
@@ -340,6 +476,7 @@ if {$pass eq "trunk"} {
         dict for {net others} $clashes {
             puts "[$net getName] routed alone lies nearer than double spacing to [join [dict keys $others] {, }]"
         }
+        # A group with a trunk whose pins moved has no earlier wires to go back to.
         foreach members $groups {
             set good 1
             foreach net $members {
@@ -348,8 +485,14 @@ if {$pass eq "trunk"} {
                 }
             }
             foreach net $members {
+                if {$net in $fed_trunks} {
+                    if {[$net getWire] eq "NULL"} { error "[$net getName] is left without wires" }
+                    set good 1
+                }
+            }
+            foreach net $members {
                 if {$good} {
-                    odb::dbWire_destroy [dict get $old $net]
+                    if {[dict get $old $net] ne "NULL"} { odb::dbWire_destroy [dict get $old $net] }
                 } else {
                     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
                     [dict get $old $net] attach $net
@@ -360,11 +503,16 @@ if {$pass eq "trunk"} {
         puts "trunks that keep their old wires (antenna rule, spacing, or unrouted alone): [llength $kept] ([names $kept])"
         puts "after the pass: trunks with wires on Metal2 or Metal3: [names [off_layers $low_trunks]]"
     }
+    foreach {net iterms} $held_loads {
+        foreach iterm $iterms { $iterm connect $net }
+    }
     set cleared [lsort -unique $cleared]
     puts "nets cleared beside the trunks' pins, routed in the leaf and space passes: [llength $cleared] ([names $cleared])"
     set channel [open $results/5_3_eco_tidy_nets.tcl w]
-    puts $channel "# generated by flow/eco_tidy.tcl (ECO_TIDY_PASS=trunk): the nets that it cleared"
+    puts $channel "# generated by flow/eco_tidy.tcl (ECO_TIDY_PASS=trunk): the nets that it cleared, and the leaves"
+    puts $channel "# of the leaf buffers that it moved or copied"
     puts $channel "set cleared_names [list [lmap net $cleared {$net getName}]]"
+    puts $channel "set keepout_leaf_names [list [lmap net $keepout_leaves {$net getName}]]"
     close $channel
     puts "nets with antenna violations after the trunk pass: [check_antennas -report_file $reports/5_3_eco_tidy_antennas.rpt]"
     save_stage 5_3_eco_tidy.odb
@@ -374,6 +522,9 @@ if {$pass eq "trunk"} {
     set cleared [lmap name $cleared_names {$block findNet $name}]
     set high_leaves [off_layers $leaves]
     puts "leaves with wires on Metal4 or Metal5: [llength $high_leaves] ([names $high_leaves])"
+    set keepout_leaves [lmap name $keepout_leaf_names {$block findNet $name}]
+    puts "leaves of leaf buffers moved or copied in the trunk pass: [llength $keepout_leaves] ([names $keepout_leaves])"
+    set high_leaves [lsort -unique [concat $high_leaves $keepout_leaves]]
     set routed_leaves $high_leaves
     set signals {}
     foreach net $cleared {
@@ -403,12 +554,12 @@ if {$pass eq "trunk"} {
     # pin of the leaves' cells they left 8, with runs just outside the guides
     # (clknet_4_0_0_u_pair.shadow[2].shadow_clk 0.86 um off its guide column, a trial on f6t). So the
     # obstructions cover each such leaf's guides grown by one global-routing cell (7.2 um), less 1.5 um round
-    # each pin of its cells. Each trunk wire that a signal net comes nearer to than double spacing is
-    # covered by an obstruction grown by its layer's spacing, so that the net's metal, kept a spacing from
-    # it, lies at least double spacing from the trunk, at a corner too; the router keeps the trunks' double
-    # spacing along a run but not at a corner. Leaves and signal nets are routed in one call: routed in
-    # passes of their own, leaves first, two signal nets were left shorted to leaves on Metal2 (a trial on
-    # f6s).
+    # each pin of its cells. Grown by two cells, they left 11 shorts on Metal2 and Metal3 among the signal
+    # nets round the moved leaf buffers' trunks (sign-off's routing check on a first build of run f6w). Each trunk wire that a signal net comes nearer to than double spacing is
+    # covered by an obstruction, so that the net's metal lies at least double spacing from the trunk, at a
+    # corner too; the router keeps the trunks' double spacing along a run but not at a corner. Leaves and
+    # signal nets are routed in one call: routed in passes of their own, leaves first, two signal nets were
+    # left shorted to leaves on Metal2 (a trial on f6s).
     #   A leaf whose guides cross the keep-out, where Metal1 to Metal3 are obstructed, reaches across it
     # only on Metal4 and Metal5: under obstructions over their grown guides, two such leaves were routed
     # round the keep-out's corner into a Metal2 spacing violation and a Metal3 short against its
@@ -467,11 +618,13 @@ if {$pass eq "trunk"} {
     }
     set leaf_obstructions [llength $obstructions]
     puts "leaves whose guides cross a Metal1 to Metal3 obstruction: [llength $across] ([names $across])"
+    # Grown by a single spacing, such an obstruction left net10269's Via4 landing 0.145 um from it and 0.355 um
+    # from the trunk (run f6u), so it is grown by double spacing.
     foreach net $movable {
         foreach entry [dict values [dict get $near $net]] {
             lassign $entry name box
             set layer [$tech findLayer $name]
-            set grow [$layer getSpacing]
+            set grow [expr {2 * [$layer getSpacing]}]
             lassign $box xl yl xh yh
             lappend obstructions [odb::dbObstruction_create $block $layer [expr {$xl - $grow}] [expr {$yl - $grow}] \
                 [expr {$xh + $grow}] [expr {$yh + $grow}]]
