@@ -12,6 +12,7 @@ $(eval $(call stamp_rule,eco_route,flow/eco_route.tcl flow/eco_guides.tcl))
 $(eval $(call stamp_rule,eco_trim,flow/eco_trim.tcl))
 $(eval $(call stamp_rule,eco_tidy,flow/eco_tidy.tcl flow/eco_guides.tcl scripts/geometry.tcl))
 $(eval $(call stamp_rule,eco_mend,flow/eco_mend.tcl flow/eco_guides.tcl scripts/geometry.tcl))
+$(eval $(call stamp_rule,eco_corner,flow/eco_corner.tcl flow/eco_guides.tcl scripts/geometry.tcl))
 $(eval $(call stamp_rule,eco_port,flow/eco_port.tcl flow/eco_guides.tcl))
 BACKEND = $(STAMPS)/backend.sum $(COMMON)
 SRAMS = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')
@@ -120,7 +121,11 @@ $(ECO_RESULTS)/5_3_eco_mend.odb: $(ECO_RESULTS)/5_3_eco_leaf.odb $(STAMPS)/eco_m
 	FLOW_BUILD=$(ECO_BUILD) openroad -exit -no_init -threads $(THREADS) flow/eco_mend.tcl \
 		2>&1 | tee $(ECO_BUILD)/logs/5_3_eco_mend.log
 
-$(ECO_RESULTS)/5_2_detail_route.odb: $(ECO_RESULTS)/5_3_eco_mend.odb $(STAMPS)/eco_port.sum $(BACKEND)
+$(ECO_RESULTS)/5_3_eco_corner.odb: $(ECO_RESULTS)/5_3_eco_mend.odb $(STAMPS)/eco_corner.sum $(BACKEND)
+	FLOW_BUILD=$(ECO_BUILD) openroad -exit -no_init -threads $(THREADS) flow/eco_corner.tcl \
+		2>&1 | tee $(ECO_BUILD)/logs/5_3_eco_corner.log
+
+$(ECO_RESULTS)/5_2_detail_route.odb: $(ECO_RESULTS)/5_3_eco_corner.odb $(STAMPS)/eco_port.sum $(BACKEND)
 	FLOW_BUILD=$(ECO_BUILD) openroad -exit -no_init -threads $(THREADS) flow/eco_port.tcl \
 		2>&1 | tee $(ECO_BUILD)/logs/5_3_eco_port.log
 
