@@ -9,16 +9,18 @@ and the port protocols are given in the specification and the interface
 specification.
 
 Figures name their run. Run f6 is the flow of commit 05cc914 in
-``build/flow``. Run f6u is the delivered layout: the ECO stage on f6's routed
-database in ``build/flow/eco``, with the tidy passes of the run record "ECO
-tidy passes with trunk groups and grown leaf obstructions: run f6u", judged
-by ``signoff run signoff/chirp_acq_eco.toml`` with the out folder
-``build/signoff/chirp_acq_eco_record`` and by the project's own checks. Its
-timing views were written by the view step of ``flow/finish.tcl`` in the ECO
-build. Sign-off passes every check on f6u, while the clock-trunk report still
-misses (Open items). Runs f6t and f6s were the ECO layouts before it, with
-other tidy passes and none, and f6e the one before them; figures of f6t, f6s
-or f6e below were not measured again on f6u unless the text names f6u.
+``build/flow``. Run f6y is the delivered layout: the ECO stage on f6's routed
+database in ``build/flow/eco``, with the tidy passes of the run record "Leaf
+buffers across the keep-out: runs f6v and f6w" and the mend and corner passes
+of the run record "Mend and corner passes after the leaf pass: runs f6x and
+f6y", judged by ``signoff run signoff/chirp_acq_eco.toml`` with the out
+folder ``build/signoff/chirp_acq_eco_record`` and by the project's own
+checks. Its timing views were written by the view step of
+``flow/finish.tcl`` in the ECO build. Sign-off passes every check on f6y, and
+so does every own check, the clock-trunk report among them. Runs f6u, f6t
+and f6s were the ECO layouts before it, with other tidy passes and none, and
+f6e the one before them; figures of f6u, f6t, f6s or f6e below were not
+measured again on f6y unless the text names f6y.
 
 Ports
 -----
@@ -215,12 +217,12 @@ chip joins them from its TopMetal2 grid. Inside the block the straps feed the
 Metal1 rails of every row through stacked vias, and Metal5 straps over each
 SRAM join its supply pins. The block draws nothing on TopMetal2.
 
-The static drop of run f6u at the power of the workload run is 1.57 mV
+The static drop of run f6y at the power of the workload run is 1.57 mV
 (0.131%), the larger of the two rails, with ideal supplies at the TopMetal1
-straps (f6t and f6s the same; f6e: 1.58 mV on ``VDD`` and 1.22 mV on ``VSS``). The drops of the block and the chip add, so the chip's
+straps (f6u, f6t and f6s the same; f6e: 1.58 mV on ``VDD`` and 1.22 mV on ``VSS``). The drops of the block and the chip add, so the chip's
 own drop to the straps must stay within the rest of the 2% limit of each rail.
 
-.. list-table:: Power of run f6u, workload run, function mode, typical corner (f6t the same)
+.. list-table:: Power of run f6y, workload run, function mode, typical corner (f6u and f6t the same)
    :header-rows: 1
 
    * - part
@@ -349,14 +351,15 @@ table at 10 fF.
 Open items
 ----------
 
-Sign-off of run f6u passes every check, so the block is signed off by
-sign-off. The project's clock-trunk report still misses on it, the ECO stage
-is not incremental, and one mutant survivor is open. Each item stands in
-``signoff/pending`` with its figure and cause. The flow's own extraction
-attaches the ``clk`` port net to the ``pclk`` port buffer's input, where
-sign-off's extraction and one in a fresh session are right; the net is 24 um
-long and the project's clock checks read its lack on every ``clk`` arrival
-alike ("ECO stage on run f6: clock leaves and a full reroute" (run records)).
+Sign-off of run f6y passes every check, so the block is signed off by
+sign-off, and every own check passes on it, the clock-trunk report among
+them. The ECO stage is not incremental, and one mutant survivor is open.
+Each item stands in ``signoff/pending`` with its figure and cause. The
+flow's own extraction attaches the ``clk`` port net to the ``pclk`` port
+buffer's input, where sign-off's extraction and one in a fresh session are
+right; the net is 24 um long and the project's clock checks read its lack on
+every ``clk`` arrival alike ("ECO stage on run f6: clock leaves and a full
+reroute" (run records)).
 
 .. list-table::
    :header-rows: 1
@@ -365,36 +368,22 @@ alike ("ECO stage on run f6: clock leaves and a full reroute" (run records)).
      - figure
      - limit
      - run
-   * - clock-trunk report
-     - 7 findings: 6 leaf wires on Metal4 and Metal5 on 3 leaves that cross
-       the keep-out's south-east corner, 1 trunk wire 0.355 um from a signal
-       net; no trunk wire on Metal2 or Metal3 (f6t: 21)
-     - empty
-     - f6u, ``make clock-trunk``
    * - mutant survivor 98
      - 1 survivor, not covered by a proof
      - none
-     - f6u, sign-off
+     - f6y, sign-off
    * - ECO stage
-     - every trunk and 9,219 nets in all routed again, not only the altered
+     - every trunk and 9,262 nets in all routed again, not only the altered
        nets
      - only altered nets rerouted
-     - f6u, sign-off ``frozen``
+     - f6y, sign-off ``frozen``
 
-The three leaves that cross the keep-out are driven by buffers east of it
-and clock registers south of it. Over the keep-out only Metal4 and Metal5
-may run, so they cross it there; routed round its corner on Metal2 and
-Metal3 under obstructions, two of them broke Metal2 spacing and shorted
-against the keep-out on Metal3 (a first build of f6u, run record "ECO tidy
-passes with trunk groups and grown leaf obstructions: run f6u"). Moved to
-their registers' side, their buffers failed sign-off on setup or on shorts
-round their trunks (run record "Leaf buffers across the keep-out: runs f6v
-and f6w"). Their wires
-over the keep-out are block metal on Metal4 and Metal5, which the keep-out
-leaves to the block (Monitor keep-out).
-
-Closed on f6u by the ECO stage: the macro clock lead (all nine macros 0.113
-to 0.270 ns ahead of their flops at slow; f6e 7 outside), with clk skew
-0.571 ns slow, 0.358 ns typical, 0.251 ns fast against 0.6 ns, the port
-registers 0.148 ns from the mean at slow against the plan's 0.17 ns, and
-setup +0.031 ns and hold +0.047 ns at sign-off (f6t: +0.030 and +0.047 ns).
+Closed on f6y by the ECO stage: the clock-trunk report (0 findings; f6u 7,
+f6t 21): the three leaves whose buffers stood east of the keep-out while
+their registers lie south of it now have their buffers on the registers'
+side (three moved, three copies added), and no leaf crosses the keep-out;
+the macro clock lead (all nine macros 0.113 to 0.270 ns ahead of their
+flops at slow; f6e 7 outside), with clk skew 0.571 ns slow, 0.358 ns
+typical, 0.251 ns fast against 0.6 ns, the port registers 0.148 ns from the
+mean at slow against the plan's 0.17 ns, and setup +0.030 ns and hold
++0.047 ns at sign-off (f6u: +0.031 and +0.047 ns).

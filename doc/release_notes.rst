@@ -5,23 +5,25 @@ Release 1.0 (draft)
 -------------------
 
 This is a draft of release 1.0 of ``chirp_acq``, the preamble acquisition
-engine, for chip integration. Its views are built from run f6u, the ECO stage
-with its tidy passes on the routed database of run f6 (the flow of commit
-05cc914), in ``build/flow/eco``, which is the final routed database. Its
-sign-off with ``signoff/chirp_acq_eco.toml``, out folder
+engine, for chip integration. Its views are built from run f6y, the ECO stage
+with its tidy, mend and corner passes on the routed database of run f6 (the
+flow of commit 05cc914), in ``build/flow/eco``, which is the final routed
+database. Its sign-off with ``signoff/chirp_acq_eco.toml``, out folder
 ``build/signoff/chirp_acq_eco_record``, passed every check, and the recording
-run added its figures to ``runs/signoff.csv``. The project's clock-trunk
-report still misses on it (7 findings), so the release remains a draft. The
-miss is listed in the integration notes (Open items). The committed views in
-``signoff/views`` are those of run f6u, and the sign-off check ``rebuilt``
-found them equal to the ones the run built.
+run added its figures to ``runs/signoff.csv``. Every own check passes on it,
+and its clock-trunk report is empty. The release remains a draft while
+``signoff/pending`` holds rows (the ECO stage is not incremental, and mutant
+survivors stay listed) and ``signoff run --release`` has not been run; the
+items are listed in the integration notes (Open items). The committed views
+in ``signoff/views`` are those of run f6y, and the sign-off check
+``rebuilt`` found them equal to the ones the run built.
 
 Deliverables
 ------------
 
 ``make signoff`` writes the delivered results to ``build/flow/eco/results``
 (``RESULTS``), and the flow's own to ``build/flow/results``. The sizes are
-those of run f6u.
+those of run f6y.
 
 .. list-table::
    :header-rows: 1
@@ -29,11 +31,11 @@ those of run f6u.
    * - deliverable
      - file
      - built by
-     - size, run f6u
+     - size, run f6y
    * - routed layout
      - ``RESULTS/6_final.gds``
      - ``make eco``
-     - 66,679,030 bytes
+     - 66,736,178 bytes
    * - abstract
      - ``signoff/views/chirp_acq.lef``, from ``RESULTS/chirp_acq.lef``
      - ``make eco``, ``make signed-views``
@@ -51,12 +53,12 @@ those of run f6u.
    * - netlist, without filler cells
      - ``RESULTS/6_final.v``
      - ``make eco``
-     - 6,869,104 bytes
+     - 6,869,266 bytes
    * - parasitics, slow, typical and fast
      - ``RESULTS/6_final_slow.spef``, ``6_final_typ.spef``,
        ``6_final_fast.spef``
      - ``make eco``
-     - 58,594,811, 58,605,265 and 58,630,442 bytes
+     - 58,654,821, 58,665,588 and 58,690,855 bytes
    * - constraints, every mode and corner
      - ``constraints/chirp_acq.sdc``
      - committed
@@ -80,7 +82,7 @@ those of run f6u.
    * - clock-trunk report
      - ``doc/clock_trunk.rpt``, from ``build/flow/eco/reports/clock_trunk.rpt``
      - ``make signoff`` (``make clock-trunk``), ``make signed-views``
-     - 7 findings, 1,595 bytes
+     - 0 findings, 642 bytes
    * - specification, interface specification, integration notes
      - ``doc/spec.rst``, ``doc/interface.rst``, ``doc/integration.rst``
      - committed
@@ -95,15 +97,15 @@ Acceptance
 ----------
 
 The release is complete when sign-off passes with the derate and the
-transition limits applied and the clock-trunk report is empty. Run f6u meets
-the first condition. Sign-off passes, and setup and hold are met in both modes
-at every corner, with a worst slack of +0.031 ns for setup and +0.047 ns for
+transition limits applied and the clock-trunk report is empty. Run f6y meets
+both conditions. Sign-off passes, and setup and hold are met in both modes
+at every corner, with a worst slack of +0.030 ns for setup and +0.047 ns for
 hold, and all nine macros keep the plan's clock lead. Its clock-trunk report
-has 7 findings (f6t: 21, f6s: 70, f6e: 1,545), so the release is not complete: each
-class stands in the integration notes (Open items) and in
-``signoff/pending`` with its cause and the attempts made.
+has no finding (f6u: 7, f6t: 21, f6s: 70, f6e: 1,545). The items that keep
+release 1.0 a draft stand in the integration notes (Open items) and in
+``signoff/pending`` with their causes and the attempts made.
 
-.. list-table:: Checks of the views and the kit, run f6u
+.. list-table:: Checks of the views and the kit, run f6y
    :header-rows: 1
 
    * - check
@@ -116,10 +118,10 @@ class stands in the integration notes (Open items) and in
      - pass
    * - ``make check-kit-bad``
      - fails on all six planted loosenings, as it must
-   * - sign-off ``rebuilt``, committed views against those of run f6u
+   * - sign-off ``rebuilt``, committed views against those of run f6y
      - the abstract and both Liberty views equal
    * - sign-off ``rebuilt``, committed clock-trunk report against the one
-       rebuilt (``--only rebuilt`` on f6t; the whole sign-off of f6u)
+       rebuilt (``--only rebuilt`` on f6t; the whole sign-off of f6y)
      - equal (on f6t, fails on a copy with its last line taken out, as it
        must)
 
@@ -132,10 +134,10 @@ only the clock-trunk report failed. An uninterrupted ``make signoff`` of
 commit 57544f3 (the stage of run f6t) on another fresh clone took 205
 minutes; its sign-off read SIGNOFF PASS with the record within 2% and
 ``rebuilt`` equal to f6t's committed views and clock-trunk report, and only
-the clock-trunk report failed. Run f6u was built on the clean clone of f6s,
-resumed at the tidy passes (the run record "ECO tidy passes with trunk
-groups and grown leaf obstructions: run f6u"); no uninterrupted run of its
-stage has been made. Not yet run on this
+the clock-trunk report failed. Run f6y was built on that clone, resumed at
+the mend and corner passes after f6w's tidy passes (the run record "Mend and
+corner passes after the leaf pass: runs f6x and f6y"); no uninterrupted run
+of its stage has been made. Not yet run on this
 release: ``signoff run --release``, which by its help bars any open item and so cannot
 pass while ``signoff/pending`` holds rows, the views' check on the typical
 view, and the flat timing of the block inside the chip.
@@ -152,19 +154,9 @@ attempts, and in the integration notes (Open items).
    * - item
      - best figure, run
      - cause
-   * - clock-trunk report not empty
-     - 7 findings, run f6u (f6t: 21, f6s: 70, f6e: 1,545)
-     - no trunk wire on Metal2 or Metal3. 6 leaf wires on Metal4 and Metal5
-       on 3 leaves whose buffers stand east of the keep-out and whose
-       registers lie south of it: on Metal2 and Metal3 they must run round
-       the keep-out's corner, where the router, forced there, left a spacing
-       violation and a short (a first build of f6u). Moved to their
-       registers' side, those buffers left 1 or 2 findings but failed
-       sign-off on setup (run f6v) or on shorts round their trunks (run
-       f6w). One signal net 0.355 um from a trunk wire, in a spot shared by
-       three trunks and 13 other signal nets
    * - ECO stage not incremental
-     - 9,219 nets rerouted, run f6u (sign-off ``frozen``; f6t the same)
+     - 9,262 nets rerouted, run f6y (sign-off ``frozen``; f6u and f6t
+       9,219), within the stage's own goal of 10,500
      - the router rewrites routed trunks that it reads back and once dropped
        the Metal4 run from the ``pclk`` pin, so every trunk is routed again,
        alone, and the signal nets beside trunk pins with it
@@ -175,4 +167,5 @@ attempts, and in the integration notes (Open items).
      - not visible at the ports (verification plan, Limits of the bench)
    * - release 1.0
      - not declared
-     - the clock-trunk report above; ``signoff run --release`` not run
+     - the items above stay in ``signoff/pending``; ``signoff run
+       --release``, which bars any open item, not run

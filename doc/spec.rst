@@ -754,7 +754,7 @@ under 0.02 ns. The nets that a trial alters are estimated with Metal4's own
 resistance, which lay within 0.1 ns of the extraction on twelve tree nets of
 run f6.
 
-The stage routes in seven passes, each in an OpenROAD session of its own,
+The stage routes in nine passes, each in an OpenROAD session of its own,
 since a second routing call in one session ran about twelve times slower.
 The trunks go first and alone, with Metal4 as the lowest routing layer, so
 the router reaches each trunk pin by a stack of vias from Metal1 to Metal4.
@@ -775,9 +775,17 @@ gives that pin's buffer the next slower master, keeping the macro's lead at
 estimates, which read 0.045 ns under the extraction. The fourth pass then
 routes the other nets that got a diode and the nets of the changed cells.
 
-Two tidy passes follow. The fifth routes again, alone with Metal4 as the
-lowest layer, each trunk that the fourth left with wires on Metal2 or
-Metal3, after clearing the signal nets beside its pins, together with the
+Two tidy passes follow. The fifth first gives a leaf buffer's sinks whose
+straight line from the buffer crosses the keep-out a buffer at their mean,
+if no line from there to one of them crosses it: the leaf buffer itself
+moves there when all its sinks are such, and otherwise a copy of it, fed
+from the same trunk, takes them; the legalizer places these buffers with
+every other cell locked. On Metal2 and Metal3 such a leaf would have to run
+round the keep-out's corner, where the router found no room. On run f6 this
+moves three buffers and adds three copies. The pass then routes again,
+alone with Metal4 as the lowest layer, each trunk that the fourth left with
+wires on Metal2 or Metal3 and each trunk that feeds a moved or copied
+buffer, after clearing the signal nets beside its pins, together with the
 trunks whose Metal4 or Metal5 wires lie nearer than double spacing to its
 input pins, so that a via stack can land on each pin. Where a trunk's input
 pin nearest to one of its diodes lies more than 100 um above or below its
@@ -786,14 +794,24 @@ while the pass routes, since the router otherwise joins the diode above the
 Metal4 run that it should protect. A group in which a trunk then breaks the
 antenna rule, or comes nearer than double spacing to another net, keeps its
 earlier wires. The sixth routes, in one call, the leaves with wires on
-Metal4 or Metal5 under Metal4 and Metal5 obstructions over their guides,
-grown by one global-routing cell and less 1.5 um round their cells' pins,
-since the router has no layer range for one net and refuses a highest
-routing layer below the trunks' wires (DRT-0415); the cleared signal nets;
-and the signal nets nearer than double spacing to a trunk wire on Metal4 or
-Metal5, with an obstruction over each such trunk wire grown by the layer's
-spacing, since the router keeps the trunks' double spacing along a run but
-not at a corner.
+Metal4 or Metal5 and the leaves of the moved and copied buffers under
+Metal4 and Metal5 obstructions over their guides, grown by one
+global-routing cell and less 1.5 um round their cells' pins, since the
+router has no layer range for one net and refuses a highest routing layer
+below the trunks' wires (DRT-0415); the cleared signal nets; and the signal
+nets nearer than double spacing to a trunk wire on Metal4 or Metal5, with
+an obstruction over each such trunk wire grown by double spacing, since the
+router keeps the trunks' double spacing along a run but not at a corner.
+
+Under those obstructions the router counts tens of thousands of markers
+against other nets' fixed metal, and its report stops at 10,000 of a kind,
+so the sixth pass can leave shorts that its report does not name. Two
+passes without the leaves' obstructions follow. The seventh (mend) routes
+again the signal nets named in a violation between two nets and every
+signal net with metal on Metal2 to Metal4 within 2 um of one, up to three
+calls, each driven by the last call's report. The eighth (corner) routes
+again, under the same trunk obstructions, the signal nets still nearer than
+double spacing to a trunk wire on Metal4 or Metal5.
 
 The last routes the trunks from the ``clk`` and ``pclk`` ports again, alone,
 since a later pass that read the ``pclk`` trunk back dropped the Metal4 run
@@ -801,7 +819,9 @@ from its pin. Every trunk is routed
 again, because an incremental route rewrote untouched trunks and opened
 ``pclk`` ("ECO stage on run f6: clock leaves and a full reroute" (run records), "ECO stage on run f6: trunk via stacks and macro clock leads" (run records),
 "ECO stage on run f6 in five passes: run f6s" (run records), "ECO tidy passes on run f6s: run f6t" (run records),
-"ECO tidy passes with trunk groups and grown leaf obstructions: run f6u" (run records)).
+"ECO tidy passes with trunk groups and grown leaf obstructions: run f6u" (run records),
+"Leaf buffers across the keep-out: runs f6v and f6w" (run records),
+"Mend and corner passes after the leaf pass: runs f6x and f6y" (run records)).
 
 The 176 clock gates are ``sg13g2_slgcp_1`` cells instantiated in
 ``acq_clock_gate``, with their test enable on ``scan_en``. The platform lists

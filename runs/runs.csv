@@ -40,3 +40,5 @@ f6t,ECO stage of commit d94ba1d on f6 (clean clone; f6s up to the diode pass),39
 f6u,ECO stage of commit a4bbc58 on f6 (clean clone; f6s up to the diode pass),39977,GDS and whole sign-off with chirp_acq_eco (SIGNOFF PASS; recorded),0.031,0,0.047,0,0,1964692,ECO tidy passes with trunk groups and grown leaf obstructions: run f6u
 f6v,ECO stage of commit da41922 on f6 (clean clone),39977,GDS and whole sign-off with chirp_acq_eco (SIGNOFF FAIL: setup; nets_rerouted 37836),-0.089,-0.149,0.045,0,0,1964726,Leaf buffers across the keep-out: runs f6v and f6w
 f6w,ECO stage of commit 1f44e64 on f6 (clean clone; f6t's stage up to the diode pass),39977,GDS and sign-off routing check (SIGNOFF FAIL: 8 shorts),,,,0,8 shorts,1964828,Leaf buffers across the keep-out: runs f6v and f6w
+f6x,ECO stage of commit f2c8467 on f6 (clean clone; f6w's stage up to the leaf pass),39977,GDS and own checks up to the clock-trunk report (1 finding; stopped before sign-off),,,,0,,1964828,Mend and corner passes after the leaf pass: runs f6x and f6y
+f6y,ECO stage of commit 962af76 on f6 (clean clone; f6x's stage up to the mend pass),39977,GDS and whole sign-off with chirp_acq_eco (SIGNOFF PASS once its views were committed; recorded),0.030,0,0.047,0,0,1964828,Mend and corner passes after the leaf pass: runs f6x and f6y
