@@ -21,7 +21,8 @@
 #   signal nets came too near.
 # A net without wires is routed by any call of the router, guides or not: the signal nets cleared in the
 # trunk pass got wires there, with shorts, and each pass that routes such nets takes their wires first.
-# The port pass follows, as before.
+# The mend pass (flow/eco_mend.tcl) and the corner pass (flow/eco_corner.tcl) follow, for the shorts and the
+# trunk corners that this leaf pass leaves under its obstructions, and then the port pass, as before.
 set threads [thread_count]
 source flow/common.tcl
 source flow/backend.tcl
