@@ -136,8 +136,14 @@ minutes; its sign-off read SIGNOFF PASS with the record within 2% and
 ``rebuilt`` equal to f6t's committed views and clock-trunk report, and only
 the clock-trunk report failed. Run f6y was built on that clone, resumed at
 the mend and corner passes after f6w's tidy passes (the run record "Mend and
-corner passes after the leaf pass: runs f6x and f6y"); no uninterrupted run
-of its stage has been made. Not yet run on this
+corner passes after the leaf pass: runs f6x and f6y"). ``make signoff`` on a
+fresh clone then rebuilt it from an empty build folder in two parts: the
+flow and the ECO stage up to the diode pass at commit e528db4, whose scripts
+for those stages are those of commit 0a65fc0, stopped as the tidy pass
+began, and the rest resumed at commit 0a65fc0. It rebuilt f6y's netlist,
+DEF, abstract, timing views and SDC byte for byte, and its parasitics and
+GDS but for their dates; its sign-off read SIGNOFF PASS (31 checks) with
+``rebuilt`` equal, and every own check passed. Not yet run on this
 release: ``signoff run --release``, which by its help bars any open item and so cannot
 pass while ``signoff/pending`` holds rows, the views' check on the typical
 view, and the flat timing of the block inside the chip.

@@ -200,3 +200,25 @@ clock-trunk report without a cost in slack, and the stage stays within the
 ECO goals (at most 20 cells added, 10,500 nets rerouted). The stage still
 routes every trunk again and 9,262 nets in all, so it is not incremental
 (``signoff/pending``).
+
+A clean rebuild
+---------------
+
+``make signoff`` on a fresh clone (another folder under ``/var/cache``),
+from an empty build folder, at eight threads beside other runs: commit
+e528db4 ran the flow and the ECO stage up to the diode pass (13:50 to
+16:27), and was stopped as its tidy pass began, since its tidy passes were
+f6u's; its diode-pass database was equal to f6y's byte for byte. Resumed at
+commit 0a65fc0 (the stage of commit 962af76 with one comment changed), make
+ran the tidy, leaf, mend, corner and port passes, the hand-off and every
+check (16:29 to 18:13). The trunk pass's database differed from f6y's in its
+bytes but not in its DEF; the likely cause, not traced further, is that the
+pass sorts some lists of nets by OpenROAD's handle strings (``lsort``),
+whose order can change from one session to the next. The results were
+f6y's: netlist, DEF, abstract, timing views and SDC equal
+byte for byte, parasitics and GDS equal but for their dates. The mend pass
+again routed 84 nets and left no violation between two nets, and the
+corner pass routed ``net10269``. Every own check passed, the clock-trunk
+report with 0 findings, and sign-off read::
+
+    SIGNOFF PASS chirp_acq_eco: 31 passed; not applicable: lock, levels, faults
