@@ -129,6 +129,21 @@ pairing-proof:
 pairing-proof-bad:
 	tests/formal/pairing_proof_bad.sh $(FORMAL)_bad
 
+# proofs for three mutant survivors of the sign-off, on the same kind of copy as the pairing proof
+SURVIVORS = build/formal/survivors
+SURVIVOR_PROOFS = survivor-proof-relation_gate survivor-proof-load_done_early survivor-proof-loading_held
+
+.PHONY: survivor-proofs $(SURVIVOR_PROOFS) survivor-proofs-bad
+
+survivor-proofs: $(SURVIVOR_PROOFS)
+
+$(SURVIVOR_PROOFS): survivor-proof-%:
+	python3 tests/formal/survivor_model.py $(SURVIVORS)/$* $*
+	cd $(SURVIVORS)/$* && sby -f survivors.sby $*
+
+survivor-proofs-bad:
+	tests/formal/survivor_proofs_bad.sh $(SURVIVORS)_bad
+
 # reference model self-test
 model-test:
 	python3 model/test_model.py

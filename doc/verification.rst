@@ -596,3 +596,89 @@ and starts the down-chirp readout without waiting for the pairing logic to
 be idle: the proof fails there with a counterexample of 1,706 steps, found
 in 50 minutes. The mutant check of the sign-off still counts a fault in the
 term as a survivor, because its own proof does not finish.
+
+Three more survivors of the mutant check have proofs on the same kind of
+copy. ``make survivor-proofs`` writes one copy for each
+(``tests/formal/survivor_model.py``), applies the mutant to it as a patch
+where the copy must contain it, and runs one task of
+``tests/formal/survivors.sby`` with ``abc pdr`` and a limit of 90 minutes.
+The sums, the floor, the ends of the dechirp and transform passes and the
+choice of block are free values as in the pairing proof. Each task also cuts
+what its property does not depend on, and the file gives the reason where a
+value must stay exact. Only one of the three has closed so far.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 46 26
+
+   * - mutant
+     - property
+     - result
+   * - ``scan_en`` inverted at the clock gate of the relation register of
+       pairs 7 and 15 (``relation_gate``), which holds the gate open
+     - The inputs of the register (the timing of pair 15 and the guard
+       interval of slot 1) do not change between the last sweep cycle,
+       which loads it, and any extraction step, the only cycle that reads
+       the relation table. An open gate would then reload the value that
+       the register holds whenever it is read.
+     - undecided after 35 minutes
+   * - ``~memory_enable`` stuck at 1 in the end of the candidate-list load
+       (``load_done_early``), so the end is signalled while the last read
+       is still in the memory
+     - In the mutant, no candidate of a down-chirp readout reaches the pair
+       evaluators before every valid entry of both lists has arrived.
+     - proved in 3 min 53 s, but a second run of the same model was still
+       open after 8 minutes
+   * - ``memory_enable`` stuck at 1 in the clear of ``loading``
+       (``loading_held``), so every load after the first is reported done
+       as soon as the sequencer looks for it
+     - the same, in that mutant
+     - undecided after 51 minutes
+
+The proofs hold in functional mode only, with ``scan_en`` and ``test_mode``
+at 0 from a reset in the first cycle. The property of the relation gate
+would show that the mutant's outputs equal the design's in every cycle. The
+property of the list load shows only that the pairs are formed from complete
+lists. With the load reported done early, a down-chirp readout that waits
+for its load can start a few cycles sooner than in the design, which
+``STAT_BUSY``, ``STAT_SPECTRUM`` and the report cycles would show. That
+stays within the specification's bounds, and no proof covers it. The run
+times of ``abc pdr`` vary from run to run, because it gives up on a frame
+after a time limit and retries later.
+
+The margin of ``loading_held`` is one cycle. When the readout starts in the
+cycle after the load, the first candidate reaches the evaluators in the cycle
+after the fourth down entry arrives. The readout could start in the cycle of
+the load only if the pairing logic went idle with K queue entries free. An
+extraction that keeps it busy through a transform is paced by the queue and
+ends with at most three entries free, so the fault is not seen. The proof
+has to find that argument, which spans a whole block, and the pair masks
+must stay exact for it. With free masks the copy does allow the readout in
+the cycle of the load.
+
+``make survivor-proofs-bad`` (``tests/formal/survivor_proofs_bad.sh``) runs
+each task on a copy with a planted change, where it must fail. For the
+relation gate the sweep registers load in every cycle, so an open relation
+gate would take in the interval of an empty sweep from the second extraction
+step on. For the list loads the sequencer starts a down-chirp readout in the
+cycle of its list load and always loads K down entries, so that the first
+block already has full lists. These runs use ``abc bmc3`` to a depth of 500
+on the same copy and properties, because the counterexamples lie a few
+hundred cycles deep, which the bounded check reaches in minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - task
+     - counterexample
+     - run time
+   * - ``relation_gate``
+     - 305 steps, the second step of the first extraction
+     - 2 min 43 s
+   * - ``load_done_early``
+     - 172 steps, the first candidate meets the evaluators in the cycle in
+       which the fourth down entry arrives
+     - 2 min 49 s
+   * - ``loading_held``
+     - 172 steps, likewise
+     - 3 min 24 s
