@@ -369,12 +369,14 @@ reroute" (run records)).
      - limit
      - run
    * - mutant survivor 98
-     - 1 survivor, not covered by a proof
+     - 1 survivor, not covered by a proof (its own proof, ``make
+       survivor-proofs``, is undecided after 51 minutes)
      - none
      - f6y, sign-off
    * - ECO stage
      - every trunk and 9,262 nets in all routed again, not only the altered
-       nets
+       nets (trials f6z1 and f6z2, which kept the trunks that meet the rule,
+       were stopped with shorts)
      - only altered nets rerouted
      - f6y, sign-off ``frozen``
 

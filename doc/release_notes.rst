@@ -165,11 +165,14 @@ attempts, and in the integration notes (Open items).
        9,219), within the stage's own goal of 10,500
      - the router rewrites routed trunks that it reads back and once dropped
        the Metal4 run from the ``pclk`` pin, so every trunk is routed again,
-       alone, and the signal nets beside trunk pins with it
+       alone, and the signal nets beside trunk pins with it. Trials that
+       kept the trunks which meet the rule on the frozen layout (f6z1,
+       f6z2) left shorts where a routed trunk did not reuse a frozen stack
    * - mutant survivor 98, and survivors 7, 8, 28, 102 and 109
      - 6 survivors listed; mutants caught 90% and 85% against 85% and 70%.
        The term of survivor 102 is shown never to act by ``make
-       pairing-proof``, which sign-off's count does not read
+       pairing-proof``, which sign-off's count does not read. Own proofs
+       of survivors 7, 8 and 98 (``make survivor-proofs``) are undecided
      - not visible at the ports (verification plan, Limits of the bench)
    * - release 1.0
      - not declared

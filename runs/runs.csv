@@ -42,3 +42,5 @@ f6v,ECO stage of commit da41922 on f6 (clean clone),39977,GDS and whole sign-off
 f6w,ECO stage of commit 1f44e64 on f6 (clean clone; f6t's stage up to the diode pass),39977,GDS and sign-off routing check (SIGNOFF FAIL: 8 shorts),,,,0,8 shorts,1964828,Leaf buffers across the keep-out: runs f6v and f6w
 f6x,ECO stage of commit f2c8467 on f6 (clean clone; f6w's stage up to the leaf pass),39977,GDS and own checks up to the clock-trunk report (1 finding; stopped before sign-off),,,,0,,1964828,Mend and corner passes after the leaf pass: runs f6x and f6y
 f6y,ECO stage of commit 962af76 on f6 (clean clone; f6x's stage up to the mend pass),39977,GDS and whole sign-off with chirp_acq_eco (SIGNOFF PASS once its views were committed; recorded),0.030,0,0.047,0,0,1964828,Mend and corner passes after the leaf pass: runs f6x and f6y
+f6z1,ECO stage of commit ef4b520 with frozen trunks kept (trial in a scratch clone),39977,ECO trunk routing (stopped at 85 markers after 21 iterations),,,,0,85 markers,,ECO stage that keeps the frozen trunks: trials f6z1 and f6z2
+f6z2,f6z1 with the trunks over bare pins routed as well (trial in a scratch clone),39977,ECO mend pass (stopped in its third call with 8 violations between two nets),,,,0,8 violations,,ECO stage that keeps the frozen trunks: trials f6z1 and f6z2

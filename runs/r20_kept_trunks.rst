@@ -1,0 +1,132 @@
+ECO stage that keeps the frozen trunks: trials f6z1 and f6z2
+============================================================
+
+The ECO stage of run f6y routes all 953 trunks of f6's layout again and
+clears every signal net with metal on Metal2 to Metal4 within 0.6 um of a
+trunk pin, so that the trunks reach their pins by via stacks: 9,262 nets
+rerouted in all (sign-off ``frozen``). These two trials routed again only
+the trunks that break the trunk rule on the frozen layout, and cleared
+neighbours only at the pins that have no stack yet. Neither reached
+sign-off, and f6y stays the delivered layout.
+
+The frozen layout
+-----------------
+
+The clock-trunk report (``scripts/clock_trunk_report.tcl``) on the flow's
+``6_final.odb`` reads 1,391 findings: 1,336 trunk segments off Metal4 and
+Metal5 on 548 of the 953 trunks, and 55 leaf segments on Metal4 on 37
+leaves, with no width or spacing finding. A scratch script on the same
+database counted the pins and the nets that a narrower stage would touch:
+
+.. list-table::
+   :header-rows: 1
+
+   * - set
+     - count
+   * - trunk pins (drivers included)
+     - 3,377
+   * - pins within 1 um of a trunk segment below Metal4
+     - 1,025
+   * - signal nets within 0.6 um of any trunk pin (f6y's rule)
+     - 8,729
+   * - signal nets within 0.6 um of those 1,025 pins
+     - 3,660
+   * - of the 1,025 pins, those with another trunk's Metal4 or Metal5 wire
+       nearer than double spacing
+     - 450, under 357 trunks (156 without wire below Metal4)
+
+Trial f6z1
+----------
+
+``flow/eco.tcl`` of a scratch clone (commit ef4b520 with the change) chose
+the trunks that the change altered or that have a segment below Metal4 or
+below double width, by the report's rule, and cleared the neighbours of
+their pins within 1 um of such a segment. The other trunks kept their
+wires and had no guides while the chosen ones were routed::
+
+    nets routed again: 523 of 953 trunks, 3640 signal and 50 leaf nets, 3638 of them beside 1043 trunk pins without a stack
+
+The trunk routing fell from 1,635 markers to 85 after four iterations and
+stayed at 85 through the 21st (about 2 minutes an iteration), so the run
+was stopped. A diagnostic copy of the pass, stopped after three
+iterations, wrote its report: 74 single-net spacing markers on kept trunks
+(their metal read back without guides, as in the later passes of f6y), 8
+shorts and 6 spacing violations between a kept and a routed trunk, and 3
+markers between two kept trunks. The kept trunks that pass over a pin
+without a stack left no room for that pin's stack.
+
+Trial f6z2
+----------
+
+The trunks with a Metal4 or Metal5 wire nearer than double spacing to such
+a pin were routed again as well (135 more), and the trunk routing stopped
+after ten iterations, since the kept trunks' read-back markers never go::
+
+    trunks over pins without a stack, routed again as well: 135
+    nets routed again: 658 of 953 trunks, 3640 signal and 50 leaf nets, 3638 of them beside 1043 trunk pins without a stack
+
+The tidy passes of this trial sorted their lists of nets by name (see
+below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - f6z2
+     - f6y
+   * - trunk routing, last markers
+     - 49 (46 read-back on kept trunks, 3 spacing of ``delaynet_187_clk``
+       to ``net6688`` on Metal4)
+     - 0
+   * - signal pass, last markers
+     - 558
+     - 661
+   * - diode pass, setup at slow on the pass's own extraction, before and
+       after sizing
+     - -0.056 / +0.150 ns
+     - -0.131 / +0.071 ns
+   * - tidy trunk pass
+     - 6 leaf buffers moved or copied, 3 trunks below Metal4, 4 feeding
+       trunks, as on f6y
+     - the same
+   * - mend pass
+     - call 1: 165 nets, 6 violations between two nets left; call 2: 49
+       nets, 8 left; stopped in call 3
+     - one call, 84 nets, none left
+
+The shorts that the mend pass could not remove lie at pins whose stacks
+the frozen layout already had. A routed trunk does not climb where its old
+stack stood: it takes another access point of the pin and runs on Metal2
+through a kept signal wire. At ``clkbuf_3_6_1_clk_regs/A`` the frozen
+stack of ``clknet_3_6_0_clk_regs`` stands at x 1396.22 to 1396.42 um; after
+the leaf pass the trunk enters the pin by Via1 at x 1396.70 to 1396.90 um
+and leaves on Metal2 and Metal3, across the Metal2 wire of ``net12884`` at
+the same x. The same holds for ``clknet_leaf_38_clk`` at
+``u_regs.u_config_gate.u_cell/CLK`` against ``clknet_4_4__leaf_pclk_regs``
+and for ``clknet_2_3_1_clk_regs`` against ``u_combine.u_acc3.write_data[1]``.
+The run was stopped in the third mend call.
+
+What follows
+------------
+
+Taking away a trunk's wires frees its stacks' room, but the router chooses
+the pin access again and need not use it, so each pin of a routed trunk
+needs its neighbours cleared. With f6y's rule on the 704 trunks that the
+frozen layout would give (548 below Metal4 and 156 over their pins), 7,212
+signal nets lie within 0.6 um of their 2,642 pins, which brings the stage
+back to about 8,000 nets. A stage that keeps the frozen stacks must
+therefore keep them as wires, and route again only the trunk wire above
+them and the stubs below Metal4. Neither the router nor odb cuts part of a
+net's wire, so this needs the held nets special, as in a scratch session
+from the DEF, and the routed nets spliced back. That stage has not been
+written, and the stage of f6y stays.
+
+Sorting by name
+---------------
+
+The tidy passes sort lists of nets by OpenROAD's handle strings
+(``lsort -unique``), whose order changes between sessions, which explains
+why the clean rebuild's trunk-pass database differed from f6y's in its
+bytes. Trial f6z2 sorted them by name instead (a ``unique_nets`` procedure
+in ``flow/eco_tidy.tcl``), and its tidy trunk pass chose the same buffers
+and trunks as f6y's. The delivered stage keeps the sort by handle.
