@@ -124,9 +124,15 @@ written, and the stage of f6y stays.
 Sorting by name
 ---------------
 
-The tidy passes sort lists of nets by OpenROAD's handle strings
+The tidy passes sorted lists of nets by OpenROAD's handle strings
 (``lsort -unique``), whose order changes between sessions, which explains
 why the clean rebuild's trunk-pass database differed from f6y's in its
-bytes. Trial f6z2 sorted them by name instead (a ``unique_nets`` procedure
-in ``flow/eco_tidy.tcl``), and its tidy trunk pass chose the same buffers
-and trunks as f6y's. The delivered stage keeps the sort by handle.
+bytes. A ``unique_nets`` procedure in ``flow/eco_tidy.tcl`` now sorts them
+by name (trial f6z2 had it too). Run f6y2 is the delivered stage with that
+change, resumed from f6y's diode-pass database in another folder at eight
+threads (22:09 to 22:51 for the tidy, leaf, mend, corner and port passes).
+Its tidy pass routed the trunk groups in another order and cleared the same
+150 nets, and its DEF, netlist, SDC, abstract and timing views are equal to
+f6y's byte for byte (its databases differ in their bytes, and the
+parasitics and GDS in their dates). Whether two sessions now write equal
+databases was not run.
