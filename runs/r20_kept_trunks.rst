@@ -134,5 +134,20 @@ threads (22:09 to 22:51 for the tidy, leaf, mend, corner and port passes).
 Its tidy pass routed the trunk groups in another order and cleared the same
 150 nets, and its DEF, netlist, SDC, abstract and timing views are equal to
 f6y's byte for byte (its databases differ in their bytes, and the
-parasitics and GDS in their dates). Whether two sessions now write equal
-databases was not run.
+parasitics and GDS in their dates). Its own checks before sign-off passed
+with f6y's figures (clk skew 0.571 / 0.358 / 0.251 ns, clock-trunk report
+0 findings, port registers 0.148 ns at slow, all nine macro leads within
+the window), and sign-off on its results (``signoff run
+signoff/chirp_acq_eco.toml -D results=build/flow/eco/results -j 7``, out
+folder ``build/signoff/chirp_acq_eco_f6y2``, 23:26 to 00:05) read::
+
+    SIGNOFF PASS chirp_acq_eco: 31 passed; not applicable: lock, levels, faults
+
+The keep-out power check on that run's power passed and failed on its
+cooled ring. The first sign-off of f6y2 failed ``lvs`` (8 macros not at
+their places in the GDS) because the GDS had been streamed with the
+technology file of the folder that the build was copied from, whose
+relative SRAM LEF paths miss from the deeper folder (four "Macro not found
+in LEF file" warnings); with the file written again the GDS equals f6y's
+but for its dates. Whether two sessions now write equal databases was not
+run.

@@ -44,3 +44,4 @@ f6x,ECO stage of commit f2c8467 on f6 (clean clone; f6w's stage up to the leaf p
 f6y,ECO stage of commit 962af76 on f6 (clean clone; f6x's stage up to the mend pass),39977,GDS and whole sign-off with chirp_acq_eco (SIGNOFF PASS once its views were committed; recorded),0.030,0,0.047,0,0,1964828,Mend and corner passes after the leaf pass: runs f6x and f6y
 f6z1,ECO stage of commit ef4b520 with frozen trunks kept (trial in a scratch clone),39977,ECO trunk routing (stopped at 85 markers after 21 iterations),,,,0,85 markers,,ECO stage that keeps the frozen trunks: trials f6z1 and f6z2
 f6z2,f6z1 with the trunks over bare pins routed as well (trial in a scratch clone),39977,ECO mend pass (stopped in its third call with 8 violations between two nets),,,,0,8 violations,,ECO stage that keeps the frozen trunks: trials f6z1 and f6z2
+f6y2,ECO stage of commit ef4ef56 from f6y's diode-pass database (tidy passes sort by name),39977,GDS and whole sign-off with chirp_acq_eco (SIGNOFF PASS; DEF equal to f6y's),0.030,0,0.047,0,0,1964828,ECO stage that keeps the frozen trunks: trials f6z1 and f6z2
