@@ -149,5 +149,12 @@ their places in the GDS) because the GDS had been streamed with the
 technology file of the folder that the build was copied from, whose
 relative SRAM LEF paths miss from the deeper folder (four "Macro not found
 in LEF file" warnings); with the file written again the GDS equals f6y's
-but for its dates. Whether two sessions now write equal databases was not
-run.
+but for its dates.
+
+Run f6y3 repeated f6y2 in a later session: ``make eco`` at commit 85e38ea
+in the build that held f6y's databases, which resumed at the tidy pass
+since only ``flow/eco_tidy.tcl`` had changed (00:42 to 01:38 at eight
+threads, beside other runs). Every database that it wrote, from the tidy
+pass's to ``6_final.odb``, equals f6y2's byte for byte, as do the DEF,
+netlist, SDC, abstract and timing views, and the tidy pass's log differs
+from f6y2's only in its times. Sign-off was not run on f6y3.
