@@ -131,7 +131,8 @@ pairing-proof-bad:
 
 # proofs for three mutant survivors of the sign-off, on the same kind of copy as the pairing proof
 SURVIVORS = build/formal/survivors
-SURVIVOR_PROOFS = survivor-proof-relation_gate survivor-proof-load_done_early survivor-proof-loading_held
+SURVIVOR_PROOFS = survivor-proof-relation_inputs survivor-proof-relation_gate survivor-proof-load_done_early \
+	survivor-proof-loading_held
 
 .PHONY: survivor-proofs $(SURVIVOR_PROOFS) survivor-proofs-bad
 
@@ -140,6 +141,9 @@ survivor-proofs: $(SURVIVOR_PROOFS)
 $(SURVIVOR_PROOFS): survivor-proof-%:
 	python3 tests/formal/survivor_model.py $(SURVIVORS)/$* $*
 	cd $(SURVIVORS)/$* && sby -f survivors.sby $*
+
+# the relation gate's proof assumes what relation_inputs proves
+survivor-proof-relation_gate: survivor-proof-relation_inputs
 
 survivor-proofs-bad:
 	tests/formal/survivor_proofs_bad.sh $(SURVIVORS)_bad

@@ -370,7 +370,7 @@ reroute" (run records)).
      - run
    * - mutant survivor 98
      - 1 survivor, not covered by a proof (its own proof, ``make
-       survivor-proofs``, is undecided after 51 minutes)
+       survivor-proofs``, is undecided at its limit of 90 minutes)
      - none
      - f6y, sign-off
    * - ECO stage

@@ -598,73 +598,116 @@ in 50 minutes. The mutant check of the sign-off still counts a fault in the
 term as a survivor, because its own proof does not finish.
 
 Three more survivors of the mutant check have proofs on the same kind of
-copy. ``make survivor-proofs`` writes one copy for each
-(``tests/formal/survivor_model.py``), applies the mutant to it as a patch
-where the copy must contain it, and runs one task of
-``tests/formal/survivors.sby`` with ``abc pdr`` and a limit of 90 minutes.
-The sums, the floor, the ends of the dechirp and transform passes and the
-choice of block are free values as in the pairing proof. Each task also cuts
-what its property does not depend on, and the file gives the reason where a
-value must stay exact. Only one of the three has closed so far.
+copy. ``make survivor-proofs`` writes one copy for each task of
+``tests/formal/survivors.sby`` (``tests/formal/survivor_model.py``), applies
+the mutant to it as a patch where the copy must contain it, and runs the task
+with a limit of 90 minutes. The sums, the floor, the ends of the dechirp and
+transform passes and the choice of block are free values as in the pairing
+proof. Each task also cuts what its property does not depend on, and the file
+gives the reason for each cut and for each value that must stay exact.
+
+The relation gate is proved in two tasks on one copy. Task
+``relation_inputs`` shows with ``abc pdr`` that no pair row is inserted and
+no sweep register loads from the last sweep cycle until ``extracting``
+falls. Task ``relation_gate`` assumes this and shows by k-induction
+(``smtbmc z3``, depth 3) that the inputs of the relation register keep their
+value from the last sweep cycle through every extraction step. The pair
+timings of rows 0 to 2 and the guard settings are free values in both
+tasks, so any load of the inputs counts as a change and neither proof
+depends on the values. ``make`` runs ``relation_inputs`` first, because
+``relation_gate`` rests on it.
+
+The early end of the list load is harmless as long as a down-chirp readout
+waits for the end of its load, because the first candidate reaches the pair
+evaluators at least 12 cycles after the readout starts. Its task therefore
+also takes the busy flag of the pairing logic, the queue count and the
+passing rows as free values, so that the readout may start in any cycle
+after the load is reported done.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 46 26
+   :widths: 26 44 15 15
 
-   * - mutant
+   * - task and mutant
      - property
-     - result
-   * - ``scan_en`` inverted at the clock gate of the relation register of
-       pairs 7 and 15 (``relation_gate``), which holds the gate open
+     - first run
+     - second run
+   * - ``relation_inputs``, no mutant
+     - From the last sweep cycle until ``extracting`` falls, no pair row is
+       inserted and no sweep register loads.
+     - proved in 3 min 38 s
+     - proved in 2 min 44 s
+   * - ``relation_gate``, with ``scan_en`` inverted at the clock gate of the
+       relation register of pairs 7 and 15, which holds the gate open
      - The inputs of the register (the timing of pair 15 and the guard
-       interval of slot 1) do not change between the last sweep cycle,
-       which loads it, and any extraction step, the only cycle that reads
-       the relation table. An open gate would then reload the value that
-       the register holds whenever it is read.
-     - undecided after 35 minutes
-   * - ``~memory_enable`` stuck at 1 in the end of the candidate-list load
-       (``load_done_early``), so the end is signalled while the last read
+       interval of slot 1) do not change between the last sweep cycle, which
+       loads it, and any extraction step, the only cycle that reads the
+       relation table. An open gate would then reload the value that the
+       register holds whenever it is read.
+     - proved in 3 min 38 s
+     - proved in 2 min 11 s
+   * - ``load_done_early``, with ``~memory_enable`` stuck at 1 in the end of
+       the candidate-list load, so the end is signalled while the last read
        is still in the memory
      - In the mutant, no candidate of a down-chirp readout reaches the pair
        evaluators before every valid entry of both lists has arrived.
-     - proved in 3 min 53 s, but a second run of the same model was still
-       open after 8 minutes
-   * - ``memory_enable`` stuck at 1 in the clear of ``loading``
-       (``loading_held``), so every load after the first is reported done
-       as soon as the sequencer looks for it
+     - proved in 6 min 26 s
+     - proved in 10 min 1 s
+   * - ``loading_held``, with ``memory_enable`` stuck at 1 in the clear of
+       ``loading``, so every load after the first is reported done as soon as
+       the sequencer looks for it
      - the same, in that mutant
-     - undecided after 51 minutes
+     - undecided after 51 minutes (run of the task's first revision)
+     - undecided at the limit of 90 minutes
+
+The times are those of two runs of ``make survivor-proof-relation_gate``
+and ``make survivor-proof-load_done_early`` on this revision, and of one run
+of ``make survivor-proof-loading_held``, whose task this revision leaves
+unchanged. A third run of ``load_done_early`` took 5 min 13 s. Most of a
+run is the elaboration of the copy in Yosys, about 2 to 3 minutes. The
+engines need 3 s for ``relation_inputs``, under 1 s for ``relation_gate``
+and 3 to 8 minutes for ``load_done_early``. The run time of ``abc pdr``
+varies from run to run, because it gives up on a frame after a time limit
+and retries later.
 
 The proofs hold in functional mode only, with ``scan_en`` and ``test_mode``
 at 0 from a reset in the first cycle. The property of the relation gate
-would show that the mutant's outputs equal the design's in every cycle. The
+shows that the mutant's outputs equal the design's in every cycle. The
 property of the list load shows only that the pairs are formed from complete
 lists. With the load reported done early, a down-chirp readout that waits
 for its load can start a few cycles sooner than in the design, which
 ``STAT_BUSY``, ``STAT_SPECTRUM`` and the report cycles would show. That
-stays within the specification's bounds, and no proof covers it. The run
-times of ``abc pdr`` vary from run to run, because it gives up on a frame
-after a time limit and retries later.
+stays within the specification's bounds, and no proof covers it.
 
-The margin of ``loading_held`` is one cycle. When the readout starts in the
-cycle after the load, the first candidate reaches the evaluators in the cycle
-after the fourth down entry arrives. The readout could start in the cycle of
-the load only if the pairing logic went idle with K queue entries free. An
-extraction that keeps it busy through a transform is paced by the queue and
-ends with at most three entries free, so the fault is not seen. The proof
-has to find that argument, which spans a whole block, and the pair masks
-must stay exact for it. With free masks the copy does allow the readout in
-the cycle of the load.
+The held load stays undecided. Its margin is one cycle. When the readout
+starts in the cycle after the load, the first candidate reaches the
+evaluators in the cycle after the fourth down entry arrives. The readout
+could start in the cycle of the load only if the pairing logic went idle
+with K queue entries free. An extraction that keeps it busy through a
+transform is paced by the queue and ends with at most three entries free, so
+the fault is not seen. That argument needs every extraction step to remove
+the pair that it reports, which limits an extraction to K x K steps. In the
+design this holds because both lists are in score order, so the order of the
+remaining pairs always has a first one. In the copy the candidate memory is a
+free value and the loaded up list can be out of order, and the task also
+takes the pair order and the guard conflicts as free values. The copy
+therefore does not rule out a step that reports a pair without removing it,
+nor an extraction that runs through a whole block and goes idle in any cycle
+with K queue entries free. A proof would need
+the candidate memory to return what the list store wrote, and the pair order
+and the guard conflicts to stay exact.
 
 ``make survivor-proofs-bad`` (``tests/formal/survivor_proofs_bad.sh``) runs
-each task on a copy with a planted change, where it must fail. For the
-relation gate the sweep registers load in every cycle, so an open relation
-gate would take in the interval of an empty sweep from the second extraction
-step on. For the list loads the sequencer starts a down-chirp readout in the
-cycle of its list load and always loads K down entries, so that the first
-block already has full lists. These runs use ``abc bmc3`` to a depth of 500
-on the same copy and properties, because the counterexamples lie a few
-hundred cycles deep, which the bounded check reaches in minutes.
+each task on a copy with a planted change, where it must fail. For
+``relation_inputs`` the extraction starts in the first sweep cycle instead
+of the last, while the sweep registers still load. For the relation gate the
+sweep registers load in every cycle, so an open relation gate would take in
+the interval of an empty sweep as soon as the extraction starts. For the
+list loads the sequencer starts a down-chirp readout in the cycle of its
+list load and always loads K down entries, so that the first block already
+has full lists. These runs use ``abc bmc3`` to a depth of 500 on the same
+copy and properties, because the counterexamples lie a few hundred cycles
+deep, which the bounded check reaches in minutes.
 
 .. list-table::
    :header-rows: 1
@@ -672,13 +715,18 @@ hundred cycles deep, which the bounded check reaches in minutes.
    * - task
      - counterexample
      - run time
+   * - ``relation_inputs``
+     - 301 steps, ``extracting`` at 1 in the second cycle of the first
+       sweep
+     - 4 min 20 s
    * - ``relation_gate``
-     - 305 steps, the second step of the first extraction
-     - 2 min 43 s
+     - 304 steps, the inputs change in the first cycle of the first
+       extraction
+     - 3 min 35 s
    * - ``load_done_early``
      - 172 steps, the first candidate meets the evaluators in the cycle in
        which the fourth down entry arrives
-     - 2 min 49 s
+     - 4 min 4 s
    * - ``loading_held``
      - 172 steps, likewise
-     - 3 min 24 s
+     - 5 min 15 s

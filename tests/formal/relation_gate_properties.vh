@@ -22,9 +22,34 @@ always @(posedge clk or negedge rst_n) begin
     open_moved <= 1'b1;
 end
 
+// no list insert and no sweep from the last sweep cycle to the end of the extraction
+wire extraction_quiet = !(shadow_enable && (|insert_row)) && !(|sweep_load);
+
+`ifdef QUIET_PROVED
+
+// proved by task relation_inputs on the same copy
+always @* begin
+  if (extracting || sweep[SWEEP-1])
+    assume (extraction_quiet);
+end
+
+always @* begin
+  if (extracting)
+    assert (!open_moved && open_inputs == open_previous);
+end
+
 // the extraction step is the only reader of the relation table, and a gate held open would reload the
 // register from the same inputs
 always @* begin
   if (step)
     assert (!open_moved);
 end
+
+`else
+
+always @* begin
+  if (extracting || sweep[SWEEP-1])
+    assert (extraction_quiet);
+end
+
+`endif

@@ -15,6 +15,7 @@ from pairing_model import FREE, enables, free_values
 
 # task: (mutant patch or None, properties included in acq_pair)
 PROOFS = {
+    "relation_inputs": (None, "relation_gate_properties.vh"),
     "relation_gate": (None, "relation_gate_properties.vh"),
     "load_done_early": ("load_done_early.patch", "list_load_properties.vh"),
     "loading_held": ("loading_held.patch", "list_load_properties.vh"),

@@ -5,10 +5,11 @@
 set -uo pipefail
 build=$1
 shift
-proofs=${*:-relation_gate load_done_early loading_held}
+proofs=${*:-relation_inputs relation_gate load_done_early loading_held}
 
 # planted changes
 declare -A planted=(
+    [relation_inputs]=extraction_early.patch
     [relation_gate]=sweep_gate_open.patch
     [load_done_early]=readout_with_load.patch
     [loading_held]=readout_with_load.patch
@@ -25,7 +26,8 @@ for proof in $proofs; do
 
     # The counterexamples lie a few hundred cycles deep, which bounded model checking on the same copy and
     # properties reaches far sooner than the proof engine.
-    sed -i -e 's/^mode prove$/mode bmc\ndepth 500/' -e 's/^abc pdr$/abc bmc3/' "$work/proof/survivors.sby"
+    sed -i -e '/^\([a-z_]*: \)\?depth /d' -e 's/^mode prove$/mode bmc\ndepth 500/' \
+        -e 's/^\(~\?[a-z_]*: \)\?\(abc pdr\|smtbmc .*\)$/\1abc bmc3/' "$work/proof/survivors.sby"
 
     # a run that stops on an error or a time limit has not failed the property
     (cd "$work/proof" && timeout 7200 sby -f survivors.sby "$proof") > "$work/bad.log" 2>&1
