@@ -167,7 +167,10 @@ attempts, and in the integration notes (Open items).
        the Metal4 run from the ``pclk`` pin, so every trunk is routed again,
        alone, and the signal nets beside trunk pins with it. Trials that
        kept the trunks which meet the rule on the frozen layout (f6z1,
-       f6z2) left shorts where a routed trunk did not reuse a frozen stack
+       f6z2) left shorts where a routed trunk did not reuse a frozen stack.
+       Trial f6z4 routed the trunks in held sessions and changed 1,301 nets,
+       but its clk skew read 0.619 ns at slow and one net broke the antenna
+       rule
    * - mutant survivor 98, and survivors 7, 8, 28, 102 and 109
      - 6 survivors listed; mutants caught 90% and 85% against 85% and 70%.
        The term of survivor 102 is shown never to act by ``make
