@@ -377,7 +377,7 @@ reroute" (run records)).
      - every trunk and 9,262 nets in all routed again, not only the altered
        nets (trials f6z1 and f6z2, which kept the trunks that meet the rule,
        were stopped with shorts; trial f6z4, with the trunks routed in held
-       sessions, changed 1,301 nets but missed clk skew and one antenna
+       sessions, rerouted 1,305 nets but missed clk skew and one antenna
        rule)
      - only altered nets rerouted
      - f6y, sign-off ``frozen``

@@ -168,7 +168,7 @@ attempts, and in the integration notes (Open items).
        alone, and the signal nets beside trunk pins with it. Trials that
        kept the trunks which meet the rule on the frozen layout (f6z1,
        f6z2) left shorts where a routed trunk did not reuse a frozen stack.
-       Trial f6z4 routed the trunks in held sessions and changed 1,301 nets,
+       Trial f6z4 routed the trunks in held sessions and rerouted 1,305 nets,
        but its clk skew read 0.619 ns at slow and one net broke the antenna
        rule
    * - mutant survivor 98, and survivors 7, 8, 28, 102 and 109

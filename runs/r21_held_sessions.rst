@@ -15,7 +15,8 @@ wire is dumped as the decoder's operations and built again by the encoder.
 A round trip of every trunk and of every 50th other net of f6z2's
 trunk-pass database gave the same shapes and the same operations.
 
-Neither trial is the delivered stage, and neither reached sign-off. The
+Neither trial is the delivered stage. f6z4 reached sign-off, which failed
+on one antenna violation besides the views. The
 scripts of f6z4 are kept as ``runs/r21_held_sessions.patch``, written by
 ``git diff`` against commit 676c0d3 in the trial's clone, with the trunk
 step's comment on the clock changes as it ran.
@@ -116,6 +117,8 @@ The step took 13 minutes (03:45 to 03:58) and left two Metal4 spacing
 violations between ``clknet_1_0_0_u_peak.u_word_gate.gated_clk`` and
 ``clknet_2_1_0_u_peak.request_clk`` at (1392.4, 852.2) um, at the east
 edge of the channel, where the later passes do not route trunks again.
+Neither sign-off's DRC nor the clock-trunk report finds anything there on
+the final layout.
 The small sessions cleared most of their violations only in the last
 iteration. The same step with ten iterations a session, on a copy of the
 placed database at six threads, ended after four sessions with one short
@@ -184,6 +187,43 @@ not traced. A scratch count of the nets whose
 wires differ from the frozen layout, by their sorted shapes, reads 1,301
 and 4 new nets on f6z4, against 9,259 and 4 on f6y, where sign-off's
 ``frozen`` reads 9,262.
+
+Sign-off on f6z4's results (``signoff run signoff/chirp_acq_eco.toml -D
+results=build/flow/eco/results -j 10``, out folder
+``build/signoff/chirp_acq_eco_f6z4`` of the trial's clone, 05:27 to
+06:04) read::
+
+    SIGNOFF FAIL chirp_acq_eco (not signed off): 29 passed; failed: antenna, rebuilt; not applicable: lock, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - f6z4
+     - f6y
+   * - nets rerouted (``frozen``)
+     - 1,305
+     - 9,262
+   * - setup, slow, func
+     - +0.032 ns
+     - +0.030 ns
+   * - hold, fast
+     - +0.032 ns
+     - +0.047 ns
+   * - DRC, LVS
+     - 0, clean
+     - 0, clean
+   * - antennas
+     - 1 net (``sum_value[4]``, 216.93 against 200 on Metal4)
+     - 0
+   * - power
+     - 31.98 mW
+     - 31.97 mW (f6y2)
+
+``rebuilt`` failed because the committed views are f6y's, which was
+expected of a trial. Sign-off's ``clock_skew_ns`` reads 0.455 ns on
+f6z4 and 0.447 ns on f6y2, while the own check over all 5,471 sinks of
+``clk`` reads 0.619 and 0.571 ns.
 
 What follows
 ------------

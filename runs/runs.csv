@@ -47,3 +47,4 @@ f6z2,f6z1 with the trunks over bare pins routed as well (trial in a scratch clon
 f6y2,ECO stage of commit ef4ef56 from f6y's diode-pass database (tidy passes sort by name),39977,GDS and whole sign-off with chirp_acq_eco (SIGNOFF PASS; DEF equal to f6y's),0.030,0,0.047,0,0,1964828,ECO stage that keeps the frozen trunks: trials f6z1 and f6z2
 f6y3,ECO stage of commit 85e38ea from f6y's diode-pass database (a later session than f6y2),39977,GDS and hand-off views (every database from the tidy pass on equal to f6y2's; sign-off not run),,,,0,,1964828,ECO stage that keeps the frozen trunks: trials f6z1 and f6z2
 f6z3,ECO stage of commit 676c0d3 with trunks and signal nets routed in held sessions (trial in a scratch clone),39977,ECO routing (stopped: held signal sessions left 165 violations after five rounds and 58 nets had no wires),,,,0,165 violations,,ECO routing in held sessions: trials f6z3 and f6z4
+f6z4,ECO stage of commit 676c0d3 with the trunks routed in held sessions and the flow split at the placed database (trial in a scratch clone),39977,GDS and whole sign-off with chirp_acq_eco (SIGNOFF FAIL: antenna 1 net and rebuilt; own clk skew 0.619 ns at slow; 1305 nets rerouted),0.032,0,0.032,0,0,,ECO routing in held sessions: trials f6z3 and f6z4

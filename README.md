@@ -8,7 +8,7 @@ The specification is `doc/spec.rst` with `doc/interface.rst`; the integration no
 
 ## Status
 
-The delivered layout is run f6y: the flow of run f6 (commit 05cc914) and the ECO stage of this commit on its routed database, built on a clean clone ("Mend and corner passes after the leaf pass: runs f6x and f6y" in `runs/`). **`signoff run signoff/chirp_acq_eco.toml --record` gives SIGNOFF PASS on f6y** (30 checks, out folder `build/signoff/chirp_acq_eco_record`, recorded in `runs/signoff.csv`): setup, hold, slew, capacitance and fanout in both modes at the slow, typical and fast corners, DRC, LVS, antennas, IR drop, equivalence, crossings, the frozen logic, ports and pins of f6, the bench on RTL and netlists, coverage and mutants. **Every own check passes on f6y, the clock-trunk report among them with 0 findings** (f6u: 7, f6t: 21, f6s: 70, f6e: 1,545). The ECO stage routes the clock trunks first and alone, so that they reach their pins by via stacks, then the other nets in passes of their own; it feeds the macro clock pins for the plan's lead and trims the feeds against the skew on the extracted layout; two tidy passes then move the leaf buffers whose registers lie across the keep-out to their registers' side, route again the trunks left on Metal2 and Metal3 and those that feed the moved buffers, and route the leaves left on Metal4 and Metal5 and those of the moved buffers under obstructions over their guides; a mend pass routes again the signal nets that the leaf pass left shorted, with their neighbours, and a corner pass the signal nets too near a trunk's corner. All nine macros lie within the lead of 0.1 to 0.3 ns, and clk skew, port registers and clock slew pass. `make signoff` on the same build read SIGNOFF FAIL only on `rebuilt`, since the committed views, report and pictures were still f6u's; with f6y's committed, the recorded run passes `rebuilt`. Release 1.0 is not declared: the ECO stage is not incremental (9,262 nets rerouted, within the stage's own goal of 10,500; trials f6z1 and f6z2, which kept the frozen trunks that meet the rule, were stopped with shorts, record "ECO stage that keeps the frozen trunks: trials f6z1 and f6z2"; trial f6z4 routed the trunks in held sessions, where every other net keeps its wires as fixed metal, and changed the wires of 1,301 nets by an own count that reads 9,259 on f6y, but its clk skew read 0.619 ns at slow and one net broke the antenna rule, record "ECO routing in held sessions: trials f6z3 and f6z4"), and mutant survivors stay listed; `signoff/pending` lists each open item with its figure and cause. The RTL and the outline (2,205.63 x 1,470.42 um) are frozen.
+The delivered layout is run f6y: the flow of run f6 (commit 05cc914) and the ECO stage of this commit on its routed database, built on a clean clone ("Mend and corner passes after the leaf pass: runs f6x and f6y" in `runs/`). **`signoff run signoff/chirp_acq_eco.toml --record` gives SIGNOFF PASS on f6y** (30 checks, out folder `build/signoff/chirp_acq_eco_record`, recorded in `runs/signoff.csv`): setup, hold, slew, capacitance and fanout in both modes at the slow, typical and fast corners, DRC, LVS, antennas, IR drop, equivalence, crossings, the frozen logic, ports and pins of f6, the bench on RTL and netlists, coverage and mutants. **Every own check passes on f6y, the clock-trunk report among them with 0 findings** (f6u: 7, f6t: 21, f6s: 70, f6e: 1,545). The ECO stage routes the clock trunks first and alone, so that they reach their pins by via stacks, then the other nets in passes of their own; it feeds the macro clock pins for the plan's lead and trims the feeds against the skew on the extracted layout; two tidy passes then move the leaf buffers whose registers lie across the keep-out to their registers' side, route again the trunks left on Metal2 and Metal3 and those that feed the moved buffers, and route the leaves left on Metal4 and Metal5 and those of the moved buffers under obstructions over their guides; a mend pass routes again the signal nets that the leaf pass left shorted, with their neighbours, and a corner pass the signal nets too near a trunk's corner. All nine macros lie within the lead of 0.1 to 0.3 ns, and clk skew, port registers and clock slew pass. `make signoff` on the same build read SIGNOFF FAIL only on `rebuilt`, since the committed views, report and pictures were still f6u's; with f6y's committed, the recorded run passes `rebuilt`. Release 1.0 is not declared: the ECO stage is not incremental (9,262 nets rerouted, within the stage's own goal of 10,500; trials f6z1 and f6z2, which kept the frozen trunks that meet the rule, were stopped with shorts, record "ECO stage that keeps the frozen trunks: trials f6z1 and f6z2"; trial f6z4 routed the trunks in held sessions, where every other net keeps its wires as fixed metal, and its sign-off read 1,305 nets rerouted with setup and hold met and DRC and LVS clean, but it failed the antenna rule on one net and its clk skew read 0.619 ns at slow, record "ECO routing in held sessions: trials f6z3 and f6z4"), and mutant survivors stay listed; `signoff/pending` lists each open item with its figure and cause. The RTL and the outline (2,205.63 x 1,470.42 um) are frozen.
 
 The clean clone was laid at commit 9173e75; its `make final` rebuilt f6's flow byte for byte, and its `make eco` after later commits resumed the ECO stage from the pass whose script had changed: f6t's stage from an empty build folder at commit 57544f3, then f6u's, f6w's and this commit's from the tidy passes or later. An uninterrupted `make signoff` of f6s (commit 9d1d70f) on a fresh clone took 183 minutes at eight threads and rebuilt f6s's routed ECO database, netlist, DEF and abstract byte for byte; one of commit 57544f3 (f6t's stage) on another fresh clone took 205 minutes, and its sign-off read SIGNOFF PASS. `make signoff` on a fresh clone rebuilt f6y from an empty build folder in two parts: the flow and the ECO stage up to the diode pass at commit e528db4, whose scripts for those stages are this commit's (13:50 to 16:27, stopped as the tidy pass began; its diode-pass database equal to f6y's byte for byte), then resumed at commit 0a65fc0 from the tidy passes (16:29 to 18:13), at eight threads beside other runs. It rebuilt f6y's netlist, DEF, abstract, timing views and SDC byte for byte, and its parasitics and GDS but for their dates; its sign-off read SIGNOFF PASS (31 checks, the record within its tolerance, `rebuilt` equal to the committed views and report), and every own check passed (exit 0). Run f6y2, this commit's stage (its tidy passes now sort nets by name) resumed from f6y's diode-pass database, rebuilt f6y's DEF, netlist, SDC, abstract and views byte for byte, and its sign-off read SIGNOFF PASS (31 checks; record "ECO stage that keeps the frozen trunks: trials f6z1 and f6z2"). Run f6y3 repeated it in a later session at commit 85e38ea, and every database that it wrote from the tidy pass on equals f6y2's byte for byte.
 
