@@ -132,7 +132,7 @@ pairing-proof-bad:
 # proofs for three mutant survivors of the sign-off, on the same kind of copy as the pairing proof
 SURVIVORS = build/formal/survivors
 SURVIVOR_PROOFS = survivor-proof-relation_inputs survivor-proof-relation_gate survivor-proof-load_done_early \
-	survivor-proof-loading_held
+	survivor-proof-extraction_end survivor-proof-load_apart survivor-proof-loading_held
 
 .PHONY: survivor-proofs $(SURVIVOR_PROOFS) survivor-proofs-bad
 
@@ -142,8 +142,10 @@ $(SURVIVOR_PROOFS): survivor-proof-%:
 	python3 tests/formal/survivor_model.py $(SURVIVORS)/$* $*
 	cd $(SURVIVORS)/$* && sby -f survivors.sby $*
 
-# the relation gate's proof assumes what relation_inputs proves
+# the relation gate's proof assumes what relation_inputs proves, and the held load's proofs form a chain
 survivor-proof-relation_gate: survivor-proof-relation_inputs
+survivor-proof-load_apart: survivor-proof-extraction_end
+survivor-proof-loading_held: survivor-proof-load_apart
 
 survivor-proofs-bad:
 	tests/formal/survivor_proofs_bad.sh $(SURVIVORS)_bad

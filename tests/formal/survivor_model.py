@@ -13,12 +13,14 @@ import sys
 
 from pairing_model import FREE, enables, free_values
 
-# task: (mutant patch or None, properties included in acq_pair)
+# task: (mutant patch or None, properties included in acq_pair, properties included in chirp_acq or None)
 PROOFS = {
-    "relation_inputs": (None, "relation_gate_properties.vh"),
-    "relation_gate": (None, "relation_gate_properties.vh"),
-    "load_done_early": ("load_done_early.patch", "list_load_properties.vh"),
-    "loading_held": ("loading_held.patch", "list_load_properties.vh"),
+    "relation_inputs": (None, "relation_gate_properties.vh", None),
+    "relation_gate": (None, "relation_gate_properties.vh", None),
+    "load_done_early": ("load_done_early.patch", "list_load_properties.vh", None),
+    "extraction_end": ("loading_held.patch", "extraction_properties.vh", None),
+    "load_apart": ("loading_held.patch", "extraction_properties.vh", "load_apart_properties.vh"),
+    "loading_held": ("loading_held.patch", "list_load_properties.vh", "load_apart_properties.vh"),
 }
 
 
@@ -26,7 +28,8 @@ def main():
     if len(sys.argv) not in (3, 4) or sys.argv[2] not in PROOFS:
         sys.exit(__doc__.strip() + "\nPROOF is one of " + ", ".join(PROOFS))
     out = pathlib.Path(sys.argv[1])
-    patch, properties = PROOFS[sys.argv[2]]
+    patch, properties, top_properties = PROOFS[sys.argv[2]]
+    includes = ["engine_assumptions.vh"] + ([top_properties] if top_properties else [])
     source_root = pathlib.Path(sys.argv[3] if len(sys.argv) == 4 else ".")
     here = pathlib.Path(__file__).parent.resolve()
     files = json.load(open(source_root / "design.json"))["files"]
@@ -57,10 +60,10 @@ def main():
         if path.stem == "acq_pair":
             text = text.replace("\nendmodule", '\n`include "%s"\n\nendmodule' % properties)
         if path.stem == "chirp_acq":
-            text = text.replace("\nendmodule", '\n`include "engine_assumptions.vh"\n\nendmodule')
+            text = text.replace("\nendmodule", "".join('\n`include "%s"\n' % name for name in includes) + "\nendmodule")
         (model / path.name).write_text(text)
 
-    for name in (properties, "engine_assumptions.vh"):
+    for name in [properties] + includes:
         shutil.copy(here / name, model / name)
     shutil.copy(here / "survivors.sby", out / "survivors.sby")
 

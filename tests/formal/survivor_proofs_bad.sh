@@ -5,14 +5,16 @@
 set -uo pipefail
 build=$1
 shift
-proofs=${*:-relation_inputs relation_gate load_done_early loading_held}
+proofs=${*:-relation_inputs relation_gate load_done_early extraction_end load_apart loading_held}
 
 # planted changes
 declare -A planted=(
     [relation_inputs]=extraction_early.patch
     [relation_gate]=sweep_gate_open.patch
     [load_done_early]=readout_with_load.patch
-    [loading_held]=readout_with_load.patch
+    [extraction_end]=pair_kept.patch
+    [load_apart]=readout_with_load.patch
+    [loading_held]=load_start_late.patch
 )
 
 failed=0
@@ -33,7 +35,7 @@ for proof in $proofs; do
     (cd "$work/proof" && timeout 7200 sby -f survivors.sby "$proof") > "$work/bad.log" 2>&1
     status=$?
     grep -E "summary:|DONE" "$work/bad.log"
-    if [ "$status" -eq 2 ] && grep -q "Assert failed in chirp_acq" "$work/bad.log"; then
+    if [ "$status" -eq 2 ] && grep -qE "Assert failed in (chirp_acq|acq_pair)" "$work/bad.log"; then
         echo "$proof failed with ${planted[$proof]}"
     else
         echo "$proof did not fail with ${planted[$proof]} (status $status)"
