@@ -369,8 +369,8 @@ reroute" (run records)).
      - limit
      - run
    * - mutant survivor 98
-     - 1 survivor, not covered by a proof (its own proof, ``make
-       survivor-proofs``, is undecided at its limit of 90 minutes)
+     - 1 survivor of the mutant check, which its own proof (``make
+       survivor-proofs``) shows to form pairs only from complete lists
      - none
      - f6y, sign-off
    * - ECO stage

@@ -175,8 +175,7 @@ attempts, and in the integration notes (Open items).
      - 6 survivors listed; mutants caught 90% and 85% against 85% and 70%.
        The term of survivor 102 is shown never to act by ``make
        pairing-proof``, which sign-off's count does not read. Own proofs
-       of survivors 7 and 8 (``make survivor-proofs``) are decided, and
-       that of 98 is undecided
+       of survivors 7, 8 and 98 (``make survivor-proofs``) are decided
      - not visible at the ports (verification plan, Limits of the bench)
    * - release 1.0
      - not declared

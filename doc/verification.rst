@@ -618,11 +618,39 @@ depends on the values. ``make`` runs ``relation_inputs`` first, because
 ``relation_gate`` rests on it.
 
 The early end of the list load is harmless as long as a down-chirp readout
-waits for the end of its load, because the first candidate reaches the pair
-evaluators at least 12 cycles after the readout starts. Its task therefore
-also takes the busy flag of the pairing logic, the queue count and the
-passing rows as free values, so that the readout may start in any cycle
-after the load is reported done.
+starts at least one cycle after its load, because the first candidate
+reaches the pair evaluators at least 12 cycles after the readout starts.
+When the readout starts in the cycle after the load, the first candidate
+reaches the evaluators in the cycle after the fourth down entry arrives. The
+tasks of both load mutants therefore take the busy flag of the pairing
+logic, the queue count and the passing rows as free values, so that the
+readout may start in any cycle that the sequencer allows.
+
+The held load needs one more fact. With that mutant every load after the
+first is reported done before it starts, so a down-chirp readout that waits
+for the pairing logic to go idle would start with its load if K queue
+entries were free at that moment. Task ``load_apart`` shows with ``abc pdr``
+that no down-chirp readout starts in the cycle of its list load, and
+``loading_held`` assumes this. The end of the load is a free value in
+``load_apart``, so the result holds for the design and the mutant alike.
+
+``load_apart`` in turn takes the busy flag and the queue count as free
+values within what task ``extraction_end`` proves of them by k-induction
+(``smtbmc z3``, depth 2). That task checks the pairing logic alone, with
+every input free. Its pair scores and timings are free as well, so the order
+and the guard conflicts take free values with the final list and hold them
+through the extraction, as in the design. A step that finds no winner then
+leaves the masks as they are and repeats until the next reset. Any other
+step removes its winner, because the conflict of a pair with itself is a
+constant. An extraction that has not filled the queue therefore ends within
+K x K steps, which the proof bounds with the count of pairs left. Once the
+queue and the two stages after a step hold 15 reports, they hold at least 15
+until the last step, and the busy flag falls three cycles later with at
+least 13 reports queued. So when the busy flag falls LATE + 3 cycles (23 at
+K = 4) or more after the extraction context was loaded, with no list insert
+since, at most three queue entries are free. ``load_apart`` shows that the
+context is always that old when a held load can start, because an up-chirp
+readout lies between two down-chirp spectra.
 
 .. list-table::
    :header-rows: 1
@@ -653,61 +681,65 @@ after the load is reported done.
        evaluators before every valid entry of both lists has arrived.
      - proved in 6 min 26 s
      - proved in 10 min 1 s
+   * - ``extraction_end``, the pairing logic alone
+     - The busy flag is set only after a context load. When it falls 23
+       cycles or more after the last context load, with no list insert
+       since, fewer than K queue entries are free.
+     - proved in 2 min 44 s
+     - proved in 4 min 15 s
+   * - ``load_apart``, with the end of the list load free
+     - No down-chirp readout starts in the cycle of its list load.
+     - proved in 7 min 15 s
+     - proved in 9 min 20 s
    * - ``loading_held``, with ``memory_enable`` stuck at 1 in the clear of
        ``loading``, so every load after the first is reported done as soon as
        the sequencer looks for it
-     - the same, in that mutant
-     - undecided after 51 minutes (run of the task's first revision)
-     - undecided at the limit of 90 minutes
+     - the same as for ``load_done_early``, in that mutant
+     - proved in 7 min 37 s
+     - proved in 8 min 46 s
 
-The times are those of two runs of ``make survivor-proof-relation_gate``
-and ``make survivor-proof-load_done_early`` on this revision, and of one run
-of ``make survivor-proof-loading_held``, whose task this revision leaves
-unchanged. A third run of ``load_done_early`` took 5 min 13 s. Most of a
-run is the elaboration of the copy in Yosys, about 2 to 3 minutes. The
-engines need 3 s for ``relation_inputs``, under 1 s for ``relation_gate``
-and 3 to 8 minutes for ``load_done_early``. The run time of ``abc pdr``
-varies from run to run, because it gives up on a frame after a time limit
-and retries later.
+The runs of ``extraction_end``, ``load_apart`` and ``loading_held`` were
+made on this revision, and ``make survivor-proof-loading_held``, which runs
+the three in order, proved them again in 3 min 48 s, 13 min 46 s and 7 min
+27 s (25 min 5 s in all). The two runs of each other task were made on the
+revision before, whose script differs for them only in how the task options
+are grouped. On this revision they proved again in 7 min 16 s
+(``relation_inputs``), 4 min 25 s (``relation_gate``) and 8 min 18 s
+(``load_done_early``). Most of a run is the elaboration of the copy in
+Yosys, about 2 to 3 minutes, and more on a loaded machine. The engines need
+3 s to 3 minutes for ``relation_inputs``, under 1 s for ``relation_gate``,
+6 s for ``extraction_end``, 3 to 8 minutes for ``load_done_early`` and
+``loading_held``, and 3 to 9 minutes for ``load_apart``. The run time of
+``abc pdr`` varies from run to run, because it gives up on a frame after a
+time limit and retries later.
 
 The proofs hold in functional mode only, with ``scan_en`` and ``test_mode``
-at 0 from a reset in the first cycle. The property of the relation gate
-shows that the mutant's outputs equal the design's in every cycle. The
+at 0 from a reset in the first cycle, and ``extraction_end`` holds for any
+sequence on the inputs of the pairing logic. The property of the relation
+gate shows that the mutant's outputs equal the design's in every cycle. The
 property of the list load shows only that the pairs are formed from complete
-lists. With the load reported done early, a down-chirp readout that waits
-for its load can start a few cycles sooner than in the design, which
+lists. With the load reported done early or held, a down-chirp readout can
+start sooner than in the design, by up to the length of the load, which
 ``STAT_BUSY``, ``STAT_SPECTRUM`` and the report cycles would show. That
 stays within the specification's bounds, and no proof covers it.
-
-The held load stays undecided. Its margin is one cycle. When the readout
-starts in the cycle after the load, the first candidate reaches the
-evaluators in the cycle after the fourth down entry arrives. The readout
-could start in the cycle of the load only if the pairing logic went idle
-with K queue entries free. An extraction that keeps it busy through a
-transform is paced by the queue and ends with at most three entries free, so
-the fault is not seen. That argument needs every extraction step to remove
-the pair that it reports, which limits an extraction to K x K steps. In the
-design this holds because both lists are in score order, so the order of the
-remaining pairs always has a first one. In the copy the candidate memory is a
-free value and the loaded up list can be out of order, and the task also
-takes the pair order and the guard conflicts as free values. The copy
-therefore does not rule out a step that reports a pair without removing it,
-nor an extraction that runs through a whole block and goes idle in any cycle
-with K queue entries free. A proof would need
-the candidate memory to return what the list store wrote, and the pair order
-and the guard conflicts to stay exact.
 
 ``make survivor-proofs-bad`` (``tests/formal/survivor_proofs_bad.sh``) runs
 each task on a copy with a planted change, where it must fail. For
 ``relation_inputs`` the extraction starts in the first sweep cycle instead
 of the last, while the sweep registers still load. For the relation gate the
 sweep registers load in every cycle, so an open relation gate would take in
-the interval of an empty sweep as soon as the extraction starts. For the
-list loads the sequencer starts a down-chirp readout in the cycle of its
-list load and always loads K down entries, so that the first block already
-has full lists. These runs use ``abc bmc3`` to a depth of 500 on the same
-copy and properties, because the counterexamples lie a few hundred cycles
-deep, which the bounded check reaches in minutes.
+the interval of an empty sweep as soon as the extraction starts. For
+``load_done_early`` and ``load_apart`` the sequencer starts a down-chirp
+readout in the cycle of its list load and always loads K down entries, so
+that the first block already has full lists. ``loading_held`` assumes that
+this never happens, so its planted change lets the readout start one cycle
+after the load, as the held load can, loads K down entries as well, and
+starts the peak unit's load one cycle after the sequencer issues it. For
+``extraction_end`` the pairing logic stays busy until its queue is empty, so
+that a late extraction goes idle with the queue drained. These runs use
+``abc bmc3`` to a depth of 500 on the same copy and properties, because most
+counterexamples lie a few hundred cycles deep, which the bounded check
+reaches in minutes.
 
 .. list-table::
    :header-rows: 1
@@ -727,6 +759,15 @@ deep, which the bounded check reaches in minutes.
      - 172 steps, the first candidate meets the evaluators in the cycle in
        which the fourth down entry arrives
      - 4 min 4 s
+   * - ``extraction_end``
+     - 27 steps, the busy flag falls late with more than three queue
+       entries free
+     - 3 min 53 s
+   * - ``load_apart``
+     - 155 steps, the readout and the list load of the first down-chirp
+       spectrum start in the same cycle
+     - 3 min 34 s
    * - ``loading_held``
-     - 172 steps, likewise
-     - 5 min 15 s
+     - 172 steps, a candidate meets the evaluators before the last down
+       entry has arrived
+     - 3 min 47 s

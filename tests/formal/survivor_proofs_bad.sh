@@ -12,7 +12,7 @@ declare -A planted=(
     [relation_inputs]=extraction_early.patch
     [relation_gate]=sweep_gate_open.patch
     [load_done_early]=readout_with_load.patch
-    [extraction_end]=pair_kept.patch
+    [extraction_end]=busy_with_queue.patch
     [load_apart]=readout_with_load.patch
     [loading_held]=load_start_late.patch
 )
