@@ -739,7 +739,8 @@ starts the peak unit's load one cycle after the sequencer issues it. For
 that a late extraction goes idle with the queue drained. These runs use
 ``abc bmc3`` to a depth of 500 on the same copy and properties, because most
 counterexamples lie a few hundred cycles deep, which the bounded check
-reaches in minutes.
+reaches in minutes. The times are those of one run of ``make
+survivor-proofs-bad`` on this revision, 23 min 57 s in all.
 
 .. list-table::
    :header-rows: 1
@@ -750,24 +751,24 @@ reaches in minutes.
    * - ``relation_inputs``
      - 301 steps, ``extracting`` at 1 in the second cycle of the first
        sweep
-     - 4 min 20 s
+     - 3 min 38 s
    * - ``relation_gate``
      - 304 steps, the inputs change in the first cycle of the first
        extraction
-     - 3 min 35 s
+     - 5 min 24 s
    * - ``load_done_early``
      - 172 steps, the first candidate meets the evaluators in the cycle in
        which the fourth down entry arrives
-     - 4 min 4 s
+     - 4 min 21 s
    * - ``extraction_end``
      - 27 steps, the busy flag falls late with more than three queue
        entries free
-     - 3 min 53 s
+     - 4 min 10 s
    * - ``load_apart``
      - 155 steps, the readout and the list load of the first down-chirp
        spectrum start in the same cycle
-     - 3 min 34 s
+     - 3 min 33 s
    * - ``loading_held``
      - 172 steps, a candidate meets the evaluators before the last down
        entry has arrived
-     - 3 min 47 s
+     - 2 min 46 s

@@ -26,7 +26,7 @@ always @(posedge clk or negedge rst_n) begin
   end
 end
 
-// A step that finds no winner leaves the masks and the order as they are, so that extraction never
+// A step that finds no winner leaves the masks and the order as they are, so that the extraction never
 // ends. Any other step removes its winner. An extraction that ends late has therefore filled the queue.
 wire late_fall = settled && (age >= LATE + 3) && busy_before && !pair_busy;
 

@@ -15,7 +15,7 @@ The clean clone was laid at commit 9173e75; its `make final` rebuilt f6's flow b
 | area | state |
 |---|---|
 | RTL | frozen at `CANDIDATES` = 4; the bench also runs at K = 8 for the report latency |
-| testbench | 12 runs on RTL and netlists, all pass; lines 99.8%, branches 98.2%; mutants 90% and 85% caught; survivors 7, 8, 28, 98, 102 and 109 listed with reasons; the term of survivor 102 is shown never to act by `make pairing-proof` (SymbiYosys, about 5 to 9 minutes), which fails on a broken copy (`make pairing-proof-bad`, 50 minutes); own proofs for survivors 7, 8 and 98 (`make survivor-proofs`) are decided in two runs each, 7 in 2 to 4 minutes per task, 8 in 6 to 10 minutes and 98 in three chained tasks of 3 to 10 minutes each; each fails on a planted change (`make survivor-proofs-bad`, about 4 to 5 minutes each) |
+| testbench | 12 runs on RTL and netlists, all pass; lines 99.8%, branches 98.2%; mutants 90% and 85% caught; survivors 7, 8, 28, 98, 102 and 109 listed with reasons; the term of survivor 102 is shown never to act by `make pairing-proof` (SymbiYosys, about 5 to 9 minutes), which fails on a broken copy (`make pairing-proof-bad`, 50 minutes); own proofs for survivors 7, 8 and 98 (`make survivor-proofs`) are decided in two runs each, 7 in 2 to 4 minutes per task, 8 in 6 to 10 minutes and 98 in three chained tasks of 3 to 10 minutes each; each fails on a planted change (`make survivor-proofs-bad`, about 3 to 5 minutes each) |
 | flow | synthesis to GDS, about 1 h 15 min at 8 threads, then the ECO stage on the routed database in nine passes (about 2 h: 1 h 35 min for the seven passes of f6u's stage, and 14 and 12 min for f6y's mend and corner passes) and the hand-off views of its result |
 | own checks | floorplan (28 items), four-state reset, scan shift, clock skew, clock slew, port registers, macro clock lead, clock-trunk report, abstract, timing views, run-time kit and keep-out power, each seen failing on a planted fault or on the layout |
 
