@@ -7,13 +7,15 @@ $(eval $(call stamp_rule,cts,flow/cts.tcl flow/clock_tree.tcl))
 $(eval $(call stamp_rule,repair,flow/repair.tcl))
 $(eval $(call stamp_rule,route,flow/route.tcl))
 $(eval $(call stamp_rule,finish,flow/finish.tcl))
-$(eval $(call stamp_rule,eco,flow/eco.tcl flow/eco_clock.tcl flow/eco_guides.tcl))
+$(eval $(call stamp_rule,eco,flow/eco.tcl flow/eco_clock.tcl))
+$(eval $(call stamp_rule,eco_trunks,flow/eco_trunks.tcl flow/eco_held.tcl flow/eco_wires.tcl scripts/geometry.tcl))
 $(eval $(call stamp_rule,eco_route,flow/eco_route.tcl flow/eco_guides.tcl))
 $(eval $(call stamp_rule,eco_trim,flow/eco_trim.tcl))
 $(eval $(call stamp_rule,eco_tidy,flow/eco_tidy.tcl flow/eco_guides.tcl scripts/geometry.tcl))
 $(eval $(call stamp_rule,eco_mend,flow/eco_mend.tcl flow/eco_guides.tcl scripts/geometry.tcl))
 $(eval $(call stamp_rule,eco_corner,flow/eco_corner.tcl flow/eco_guides.tcl scripts/geometry.tcl))
 $(eval $(call stamp_rule,eco_port,flow/eco_port.tcl flow/eco_guides.tcl))
+$(eval $(call stamp_rule,eco_setup,flow/eco_setup.tcl flow/eco_guides.tcl flow/eco_held.tcl flow/eco_wires.tcl scripts/geometry.tcl))
 BACKEND = $(STAMPS)/backend.sum $(COMMON)
 SRAMS = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -90,11 +92,15 @@ handoff: gds final views lef
 # ECO on the routed database, into a build of its own
 # Its result stands in for the routed database there, and the hand-off views follow from it as usual.
 # Each pass saves its database, so a change to a later pass's script starts from the pass before it.
-$(ECO_RESULTS)/5_3_eco_trunks.odb: $(FINAL) $(STAMPS)/eco.sum $(BACKEND)
+$(ECO_RESULTS)/5_3_eco_placed.odb: $(FINAL) $(STAMPS)/eco.sum $(BACKEND)
 	mkdir -p $(ECO_BUILD)/logs $(ECO_RESULTS)
 	cp $(RESULTS)/1_synth.v $(ECO_RESULTS)/1_synth.v
 	FROZEN_BUILD=$(BUILD) FLOW_BUILD=$(ECO_BUILD) openroad -exit -no_init -threads $(THREADS) flow/eco.tcl \
 		2>&1 | tee $(ECO_BUILD)/logs/5_3_eco.log
+
+$(ECO_RESULTS)/5_3_eco_trunks.odb: $(ECO_RESULTS)/5_3_eco_placed.odb $(STAMPS)/eco_trunks.sum $(BACKEND)
+	FLOW_BUILD=$(ECO_BUILD) openroad -exit -no_init -threads $(THREADS) flow/eco_trunks.tcl \
+		2>&1 | tee $(ECO_BUILD)/logs/5_3_eco_trunks.log
 
 $(ECO_RESULTS)/5_3_eco_signal.odb: $(ECO_RESULTS)/5_3_eco_trunks.odb $(STAMPS)/eco_route.sum $(BACKEND)
 	ECO_ROUTE_PASS=signal FLOW_BUILD=$(ECO_BUILD) openroad -exit -no_init -threads $(THREADS) flow/eco_route.tcl \
@@ -125,7 +131,15 @@ $(ECO_RESULTS)/5_3_eco_corner.odb: $(ECO_RESULTS)/5_3_eco_mend.odb $(STAMPS)/eco
 	FLOW_BUILD=$(ECO_BUILD) openroad -exit -no_init -threads $(THREADS) flow/eco_corner.tcl \
 		2>&1 | tee $(ECO_BUILD)/logs/5_3_eco_corner.log
 
-$(ECO_RESULTS)/5_2_detail_route.odb: $(ECO_RESULTS)/5_3_eco_corner.odb $(STAMPS)/eco_port.sum $(BACKEND)
+$(ECO_RESULTS)/5_3_eco_corner_slow.spef: $(ECO_RESULTS)/5_3_eco_corner.odb $(STAMPS)/eco_setup.sum $(BACKEND)
+	ECO_SETUP_PASS=extract FLOW_BUILD=$(ECO_BUILD) openroad -exit -no_init -threads $(THREADS) flow/eco_setup.tcl \
+		2>&1 | tee $(ECO_BUILD)/logs/5_3_eco_extract.log
+
+$(ECO_RESULTS)/5_3_eco_setup.odb: $(ECO_RESULTS)/5_3_eco_corner_slow.spef $(STAMPS)/eco_setup.sum $(BACKEND)
+	ECO_SETUP_PASS=size FLOW_BUILD=$(ECO_BUILD) openroad -exit -no_init -threads $(THREADS) flow/eco_setup.tcl \
+		2>&1 | tee $(ECO_BUILD)/logs/5_3_eco_setup.log
+
+$(ECO_RESULTS)/5_2_detail_route.odb: $(ECO_RESULTS)/5_3_eco_setup.odb $(STAMPS)/eco_port.sum $(BACKEND)
 	FLOW_BUILD=$(ECO_BUILD) openroad -exit -no_init -threads $(THREADS) flow/eco_port.tcl \
 		2>&1 | tee $(ECO_BUILD)/logs/5_3_eco_port.log
 

@@ -139,118 +139,15 @@ foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
 
-# routing
-# The router reads back the wires of the nets that it is given routed. It rewrote about 220 trunks read
-# so, wrote them at single width once their rule was lifted, and dropped the Metal4 run from the pclk pin
-# to its first via, which left pclk open and its extraction without connections (STA-1670). A full
-# reroute of every net moved the worst setup path by 0.09 ns. So the nets that the change made or
-# altered and every trunk lose their wires and are routed again, trunks with their rule.
-# Routed among the other nets, a trunk joined nearby pins on Metal2 and Metal3 and reached a pin by
-# jogs round its neighbours' wires (1,490 trunk wires on those layers in run f6e). The trunks are
-# therefore routed first and alone, with Metal4 as the lowest routing layer, which makes the router climb
-# from each pin by a via stack. The signal nets with metal on Metal2 to Metal4 within 0.6 um of a trunk
-# pin lose their wires beforehand and are routed after the trunks, which are then held as fixed shapes.
-# Nets on macro pins and ports keep their wires. Leaf nets that the change alters or that have wires on
-# Metal4 or Metal5 lose them too, and are routed with the signal nets along guides on Metal2 and Metal3.
-source scripts/geometry.tcl
-set trunk_nets {}
-set signal_nets {}
-set leaf_nets {}
+# nets that the change made or altered, for the routing step (flow/eco_trunks.tcl)
+set altered {}
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set name [$net getName]
-    set altered [expr {![dict exists $before $name] || [dict get $before $name] ne [net_signature $net]}]
-    if {[$net getNonDefaultRule] ne "NULL"} {
-        lappend trunk_nets $net
-    } elseif {[$net getSigType] eq "CLOCK"} {
-        set high 0
-        foreach shape [net_shapes $net] {
-            if {[lindex $shape 0] ne "via" && [lindex $shape 1] in {Metal4 Metal5}} { set high 1 }
-        }
-        if {$altered || $high} { lappend leaf_nets $net }
-    } elseif {$altered} {
-        lappend signal_nets $net
-    }
+    if {![dict exists $before $name] || [dict get $before $name] ne [net_signature $net]} { lappend altered $name }
 }
-
-# signal nets around the trunk pins
-set pin_margin [ord::microns_to_dbu 0.6]
-set bucket [ord::microns_to_dbu 5.0]
-set pin_index {}
-foreach net $trunk_nets {
-    foreach iterm [$net getITerms] {
-        set box [$iterm getBBox]
-        set grown [list [expr {[$box xMin] - $pin_margin}] [expr {[$box yMin] - $pin_margin}] \
-            [expr {[$box xMax] + $pin_margin}] [expr {[$box yMax] + $pin_margin}]]
-        lassign $grown xl yl xh yh
-        for {set i [expr {$xl / $bucket}]} {$i <= $xh / $bucket} {incr i} {
-            for {set j [expr {$yl / $bucket}]} {$j <= $yh / $bucket} {incr j} { dict lappend pin_index "$i $j" $grown }
-        }
-    }
-}
-proc near_trunk_pin {box} {
-    global pin_index bucket
-    lassign $box xl yl xh yh
-    for {set i [expr {$xl / $bucket}]} {$i <= $xh / $bucket} {incr i} {
-        for {set j [expr {$yl / $bucket}]} {$j <= $yh / $bucket} {incr j} {
-            if {![dict exists $pin_index "$i $j"]} continue
-            foreach pin [dict get $pin_index "$i $j"] {
-                if {[overlaps $box $pin]} { return 1 }
-            }
-        }
-    }
-    return 0
-}
-proc near_trunk {net} {
-    foreach shape [net_shapes $net] {
-        if {[lindex $shape 0] eq "via"} {
-            foreach entry [lindex $shape 4] {
-                if {[lindex $entry 0] in {Metal2 Metal3 Metal4} && [near_trunk_pin [lindex $entry 1]]} { return 1 }
-            }
-        } elseif {[lindex $shape 1] in {Metal2 Metal3 Metal4} && [near_trunk_pin [lindex $shape 2]]} {
-            return 1
-        }
-    }
-    return 0
-}
-set chosen {}
-foreach net [concat $trunk_nets $signal_nets $leaf_nets] { dict set chosen $net 1 }
-set neighbours 0
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [dict exists $chosen $net] || [$net getWire] eq "NULL" || [llength [$net getBTerms]] > 0} continue
-    set macro 0
-    foreach iterm [$net getITerms] {
-        if {[[[$iterm getInst] getMaster] isBlock]} { set macro 1 }
-    }
-    if {$macro || ![near_trunk $net]} continue
-    lappend signal_nets $net
-    incr neighbours
-}
-foreach net [concat $trunk_nets $signal_nets $leaf_nets] {
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-puts "nets routed again: [llength $trunk_nets] trunks, [llength $signal_nets] signal and [llength $leaf_nets] leaf nets,\
-    $neighbours of them beside trunk pins"
-
-source flow/eco_guides.tcl
-
-set others {}
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getNonDefaultRule] eq "NULL"} { lappend others $net }
-}
-set held [hold_guides $others]
-set_routing_layers -signal Metal4-Metal5 -clock Metal4-Metal5
-detailed_route \
-    -output_drc $reports/5_3_eco_trunk_drc.rpt \
-    -droute_end_iter 64 \
-    -verbose 1
-restore_guides $held
-
-# The later passes run in sessions of their own (flow/eco_route.tcl). A second routing call in this
-# session took 19 minutes for the first 30% of its first iteration, against 1.5 minutes in a fresh
-# session, and counted six times the violations.
-set channel [open $results/5_3_eco_nets.tcl w]
-puts $channel "set trunk_names [list [lmap net $trunk_nets {$net getName}]]"
-puts $channel "set leaf_names [list [lmap net $leaf_nets {$net getName}]]"
+set channel [open $results/5_3_eco_altered.tcl w]
+puts $channel "# generated by flow/eco.tcl: the nets that the change made or altered"
+puts $channel "set altered_names [list [lsort $altered]]"
 close $channel
-save_stage 5_3_eco_trunks.odb
+save_stage 5_3_eco_placed.odb

@@ -85,11 +85,80 @@ proc mend_nets {violations radius} {
     return [dict keys $chosen]
 }
 
+# antenna repair of the nets that the leaf pass routed
+# The leaf pass routes in one call and repairs no antenna: on trial f6z4 it left sum_value[4], a signal
+# net that the tidy pass had cleared, at a cumulative ratio of 216.93 on Metal4 against 200, and
+# sign-off's antenna check failed on it. Such nets get diodes from repair_antennas before the first call,
+# as in the diode pass, and the signal nets with metal on Metal2 to Metal4 within 0.6 um of a new diode's
+# pin lose their wires, as round the diodes in the antenna pass. Both are routed in the first call. Leaves
+# keep their wires, since the calls have no obstructions to keep them on Metal2 and Metal3. Repaired
+# after a call instead, in the same session, the call after it left four nets near the diodes without
+# wires, among them a trunk (a test on f6z4's leaf-pass database).
+proc clear_beside {iterms} {
+    set margin [ord::microns_to_dbu 0.6]
+    set boxes {}
+    foreach iterm [lsort -unique $iterms] {
+        set box [$iterm getBBox]
+        lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+            [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    }
+    set cleared {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || ![is_signal $net] || [$net getWire] eq "NULL"} continue
+        set hit 0
+        foreach shape [net_shapes $net] {
+            set entries [expr {[lindex $shape 0] eq "via" ? [lindex $shape 4] : [list [lrange $shape 1 2]]}]
+            foreach entry $entries {
+                lassign $entry layer box
+                if {$layer ni {Metal2 Metal3 Metal4}} continue
+                foreach pin $boxes {
+                    if {[overlaps $box $pin]} { set hit 1 }
+                }
+            }
+            if {$hit} break
+        }
+        if {$hit} {
+            lappend cleared $net
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    return $cleared
+}
+set antenna_nets {}
+set broken [check_antennas -report_file $reports/5_3_eco_leaf_antennas_mend.rpt]
+puts "nets that break the antenna rule after the leaf pass: $broken"
+if {$broken > 0} {
+    set before {}
+    foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
+    repair_antennas sg13g2_antennanp -ratio_margin 20
+    set diode_pins {}
+    set diode_nets {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $before [$inst getName]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            lappend diode_pins $iterm
+            dict set diode_nets $net 1
+        }
+    }
+    if {[llength $diode_pins] == 0} { error "repair_antennas added no diode" }
+    set cleared [clear_beside $diode_pins]
+    puts "nets that got a diode: [join [lmap net [dict keys $diode_nets] {$net getName}] { }];\
+        signal nets beside the diodes' pins: [llength $cleared] ([join [lmap net $cleared {$net getName}] { }])"
+    set antenna_nets [concat [dict keys $diode_nets] $cleared]
+}
+
 set radius [ord::microns_to_dbu 2.0]
 set violations [net_violations $reports/5_3_eco_tidy_leaf_drc.rpt]
 puts "leaf pass: violations between two nets in its report: [llength $violations]"
-for {set round 1} {$round <= 3 && [llength $violations] > 0} {incr round} {
+for {set round 1} {$round <= 3 && ([llength $violations] > 0 || ($round == 1 && [llength $antenna_nets] > 0))} {incr round} {
     set chosen [mend_nets $violations $radius]
+    if {$round == 1} {
+        foreach net $antenna_nets {
+            if {$net ni $chosen} { lappend chosen $net }
+        }
+    }
     puts "call $round: nets routed again: [llength $chosen] ([join [lmap net $chosen {$net getName}] { }])"
     foreach net $chosen {
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
@@ -109,6 +178,7 @@ for {set round 1} {$round <= 3 && [llength $violations] > 0} {incr round} {
     foreach violation $violations { puts "  $violation" }
 }
 if {[llength $violations] > 0} { puts "violations between two nets left after three calls: [llength $violations]" }
+
 puts "nets with antenna violations after the mend pass: [check_antennas -report_file $reports/5_3_eco_mend_antennas.rpt]"
-if {![design_is_routed]} { error "design has unrouted nets" }
+if {![design_is_routed -verbose]} { error "design has unrouted nets" }
 save_stage 5_3_eco_mend.odb

@@ -12,7 +12,7 @@ set_thread_count $threads
 set ::clock_tree_built 1
 source flow/eco_guides.tcl
 
-load_stage 5_3_eco_corner.odb
+load_stage 5_3_eco_setup.odb
 set block [ord::get_db_block]
 set port_trunks {}
 set others {}

@@ -1,0 +1,107 @@
+# A net's wire as the decoder's operations, and the wire built again from them by the encoder, so that a
+# net routed in a held session can replace the same net's wires in another database. The decoder gives a
+# patch's extent only by reference, so it is read from the raw wire data, as in scripts/geometry.tcl.
+proc dump_wire {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { return {} }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set ops {}
+    set rects {}
+    while 1 {
+        set opcode [$decoder next]
+        switch $opcode {
+            0 - 1 - 2 - 3 {
+                set junction [expr {$opcode == 0 ? "" : [$decoder getJunctionValue]}]
+                lappend ops [list path $opcode [[$decoder getLayer] getName] [$decoder getWireType] "" $junction]
+            }
+            4 { lappend ops [list point [$decoder getJunctionId] {*}[$decoder getPoint]] }
+            5 { lappend ops [list point_ext [$decoder getJunctionId] {*}[$decoder getPoint_ext]] }
+            6 { lappend ops [list via [$decoder getJunctionId] [[$decoder getVia] getName]] }
+            7 { lappend ops [list tech_via [$decoder getJunctionId] [[$decoder getTechVia] getName]] }
+            8 { lappend rects [llength $ops]; lappend ops [list rect] }
+            9 { set iterm [$decoder getITerm]; lappend ops [list iterm [[$iterm getInst] getName] [[$iterm getMTerm] getName]] }
+            10 { lappend ops [list bterm [[$decoder getBTerm] getName]] }
+            11 {
+                # a rule applies to the path just begun
+                set last [lindex $ops end]
+                if {[lindex $last 0] ne "path" || [lindex $last 4] ne ""} { error "[$net getName]: a rule change inside a path" }
+                lset ops end 4 [[[$decoder getRule] getLayer] getName]
+            }
+            12 break
+            default { error "[$net getName]: wire opcode $opcode not understood" }
+        }
+    }
+
+    # patches: opcode 14 in the raw data, with its four offsets there and in the next three entries
+    set offsets {}
+    set length [$wire length]
+    for {set index 0} {$index < $length} {incr index} {
+        if {([$wire getOpcode $index] & 31) == 14} {
+            lappend offsets [list [$wire getData $index] [$wire getData [expr {$index + 1}]] \
+                [$wire getData [expr {$index + 2}]] [$wire getData [expr {$index + 3}]]]
+            incr index 3
+        }
+    }
+    if {[llength $offsets] != [llength $rects]} { error "[$net getName]: patches do not match the raw wire data" }
+    foreach index $rects offset $offsets { lset ops $index [list rect {*}$offset] }
+    return $ops
+}
+
+proc build_wire {net ops} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    if {[llength $ops] == 0} return
+    set encoder [odb::dbWireEncoder]
+    $encoder begin [odb::dbWire_create $net]
+    set ids {}
+    foreach op $ops {
+        switch [lindex $op 0] {
+            path {
+                lassign $op - opcode layer_name type rule_layer junction
+                set arguments [list [$tech findLayer $layer_name] $type]
+                if {$rule_layer ne ""} {
+                    set rule [[$net getNonDefaultRule] getLayerRule [$tech findLayer $rule_layer]]
+                    if {$rule eq "NULL"} { error "[$net getName]: no rule on $rule_layer" }
+                    lappend arguments $rule
+                }
+                switch $opcode {
+                    0 { $encoder newPath {*}$arguments }
+                    1 { $encoder newPath [dict get $ids $junction] {*}$arguments }
+                    2 { $encoder newPathShort [dict get $ids $junction] {*}$arguments }
+                    3 { $encoder newPathVirtualWire [dict get $ids $junction] {*}$arguments }
+                }
+            }
+            point { lassign $op - id x y; dict set ids $id [$encoder addPoint $x $y] }
+            point_ext { lassign $op - id x y ext; dict set ids $id [$encoder addPoint $x $y $ext] }
+            via {
+                lassign $op - id name
+                set via [$block findVia $name]
+                if {$via eq "NULL"} { error "[$net getName]: via $name is not in the block" }
+                dict set ids $id [$encoder addVia $via]
+            }
+            tech_via { lassign $op - id name; dict set ids $id [$encoder addTechVia [$tech findVia $name]] }
+            rect { lassign $op - x1 y1 x2 y2; $encoder addRect $x1 $y1 $x2 $y2 }
+            iterm { lassign $op - inst mterm; $encoder addITerm [[$block findInst $inst] findITerm $mterm] }
+            bterm { $encoder addBTerm [$block findBTerm [lindex $op 1]] }
+        }
+    }
+    $encoder end
+}
+
+proc read_wires {file} {
+    set wires {}
+    source $file
+    return $wires
+}
+
+proc write_wires {file names} {
+    set block [ord::get_db_block]
+    set channel [open $file w]
+    puts $channel "# generated by flow/eco_held.tcl: the wires of the nets that a held session routed"
+    foreach name $names {
+        puts $channel [list dict set wires $name [dump_wire [$block findNet $name]]]
+    }
+    close $channel
+}
