@@ -9,18 +9,17 @@ and the port protocols are given in the specification and the interface
 specification.
 
 Figures name their run. Run f6 is the flow of commit 05cc914 in
-``build/flow``. Run f6y is the delivered layout: the ECO stage on f6's routed
-database in ``build/flow/eco``, with the tidy passes of the run record "Leaf
-buffers across the keep-out: runs f6v and f6w" and the mend and corner passes
-of the run record "Mend and corner passes after the leaf pass: runs f6x and
-f6y", judged by ``signoff run signoff/chirp_acq_eco.toml`` with the out
-folder ``build/signoff/chirp_acq_eco_record`` and by the project's own
-checks. Its timing views were written by the view step of
-``flow/finish.tcl`` in the ECO build. Sign-off passes every check on f6y, and
-so does every own check, the clock-trunk report among them. Runs f6u, f6t
-and f6s were the ECO layouts before it, with other tidy passes and none, and
-f6e the one before them; figures of f6u, f6t, f6s or f6e below were not
-measured again on f6y unless the text names f6y.
+``build/flow``. Run f6z7 is the delivered layout: the ECO stage on f6's
+routed database in ``build/flow/eco``, with the trunks routed in held
+sessions and the setup pass of the run record "ECO trunks over displaced
+signal metal: runs f6z5 to f6z7", judged by ``signoff run
+signoff/chirp_acq_eco.toml`` with the out folder
+``build/signoff/chirp_acq_eco_record`` and by the project's own checks. Its
+timing views were written by the view step of ``flow/finish.tcl`` in the ECO
+build. Sign-off passes every check on f6z7, and so does every own check, the clock-trunk report among them. Run f6y was the delivered layout before it, with an
+ECO stage that routed every trunk again among nets that the router could
+move, and f6u, f6t, f6s and f6e the ones before that; figures of those runs
+below were not measured again on f6z7 unless the text names f6z7.
 
 Ports
 -----
@@ -217,12 +216,12 @@ chip joins them from its TopMetal2 grid. Inside the block the straps feed the
 Metal1 rails of every row through stacked vias, and Metal5 straps over each
 SRAM join its supply pins. The block draws nothing on TopMetal2.
 
-The static drop of run f6y at the power of the workload run is 1.57 mV
-(0.131%), the larger of the two rails, with ideal supplies at the TopMetal1
-straps (f6u, f6t and f6s the same; f6e: 1.58 mV on ``VDD`` and 1.22 mV on ``VSS``). The drops of the block and the chip add, so the chip's
+The static drop of run f6z7 at the power of the workload run is 1.56 mV
+(0.130%), the larger of the two rails, with ideal supplies at the TopMetal1
+straps (f6y: 1.57 mV; f6u, f6t and f6s as f6y; f6e: 1.58 mV on ``VDD`` and 1.22 mV on ``VSS``). The drops of the block and the chip add, so the chip's
 own drop to the straps must stay within the rest of the 2% limit of each rail.
 
-.. list-table:: Power of run f6y, workload run, function mode, typical corner (f6u and f6t the same)
+.. list-table:: Power of run f6z7, workload run, function mode, typical corner (f6y the same)
    :header-rows: 1
 
    * - part
@@ -351,15 +350,13 @@ table at 10 fF.
 Open items
 ----------
 
-Sign-off of run f6y passes every check, so the block is signed off by
-sign-off, and every own check passes on it, the clock-trunk report among
-them. The ECO stage is not incremental, and one mutant survivor is open.
-Each item stands in ``signoff/pending`` with its figure and cause. The
-flow's own extraction attaches the ``clk`` port net to the ``pclk`` port
-buffer's input, where sign-off's extraction and one in a fresh session are
-right; the net is 24 um long and the project's clock checks read its lack on
-every ``clk`` arrival alike ("ECO stage on run f6: clock leaves and a full
-reroute" (run records)).
+Sign-off of run f6z7 passes every check, so the block is signed off by sign-off, and every own check passes on it, the clock-trunk report among them. The ECO stage still reroutes more nets than it selects, and
+mutant survivors stay listed. Each item stands in ``signoff/pending`` with
+its figure and cause. The flow's own extraction attaches the ``clk`` port
+net to the ``pclk`` port buffer's input, where sign-off's extraction and one
+in a fresh session are right; the net is 24 um long and the project's clock
+checks read its lack on every ``clk`` arrival alike ("ECO stage on run f6:
+clock leaves and a full reroute" (run records)).
 
 .. list-table::
    :header-rows: 1
@@ -372,22 +369,18 @@ reroute" (run records)).
      - 1 survivor of the mutant check, which its own proof (``make
        survivor-proofs``) shows to form pairs only from complete lists
      - none
-     - f6y, sign-off
+     - f6z7, sign-off
    * - ECO stage
-     - every trunk and 9,262 nets in all routed again, not only the altered
-       nets (trials f6z1 and f6z2, which kept the trunks that meet the rule,
-       were stopped with shorts; trial f6z4, with the trunks routed in held
-       sessions, rerouted 1,305 nets but missed clk skew and one antenna
-       rule)
+     - 2,078 nets routed again, about 1,800 of them selected by the stage's
+       passes and the rest moved by the router in passes where they keep
+       their guides (f6y: 9,262, with every trunk routed again)
      - only altered nets rerouted
-     - f6y, sign-off ``frozen``
+     - f6z7, sign-off ``frozen``
 
-Closed on f6y by the ECO stage: the clock-trunk report (0 findings; f6u 7,
-f6t 21): the three leaves whose buffers stood east of the keep-out while
-their registers lie south of it now have their buffers on the registers'
-side (three moved, three copies added), and no leaf crosses the keep-out;
-the macro clock lead (all nine macros 0.113 to 0.270 ns ahead of their
-flops at slow; f6e 7 outside), with clk skew 0.571 ns slow, 0.358 ns
-typical, 0.251 ns fast against 0.6 ns, the port registers 0.148 ns from the
-mean at slow against the plan's 0.17 ns, and setup +0.030 ns and hold
-+0.047 ns at sign-off (f6u: +0.031 and +0.047 ns).
+Closed on f6z7 by the ECO stage: the clock-trunk report (0 findings on 955
+trunk and 1,401 leaf nets), the macro clock lead (all nine macros 0.117 to
+0.205 ns ahead of their flops at slow; f6z5: ``u_combine.u_acc2`` at
+0.308 ns), with clk skew 0.587 ns slow, 0.347 ns typical, 0.242 ns fast
+against 0.6 ns (f6z4: 0.619 ns slow), the port registers 0.154 ns from the
+mean at slow against the plan's 0.17 ns, and setup +0.057 ns and hold
++0.050 ns at sign-off (f6y: +0.030 and +0.047 ns).

@@ -5,25 +5,26 @@ Release 1.0 (draft)
 -------------------
 
 This is a draft of release 1.0 of ``chirp_acq``, the preamble acquisition
-engine, for chip integration. Its views are built from run f6y, the ECO stage
-with its tidy, mend and corner passes on the routed database of run f6 (the
-flow of commit 05cc914), in ``build/flow/eco``, which is the final routed
-database. Its sign-off with ``signoff/chirp_acq_eco.toml``, out folder
+engine, for chip integration. Its views are built from run f6z7, the ECO
+stage with its trunks routed in held sessions and its setup pass on the
+routed database of run f6 (the flow of commit 05cc914), in
+``build/flow/eco``, which is the final routed database. Its sign-off with ``signoff/chirp_acq_eco.toml``, out folder
 ``build/signoff/chirp_acq_eco_record``, passed every check, and the recording
 run added its figures to ``runs/signoff.csv``. Every own check passes on it,
-and its clock-trunk report is empty. The release remains a draft while
-``signoff/pending`` holds rows (the ECO stage is not incremental, and mutant
-survivors stay listed) and ``signoff run --release`` has not been run; the
-items are listed in the integration notes (Open items). The committed views
-in ``signoff/views`` are those of run f6y, and the sign-off check
-``rebuilt`` found them equal to the ones the run built.
+and its clock-trunk report is empty. The
+release remains a draft while ``signoff/pending`` holds rows (the ECO stage
+still reroutes more nets than it selects, and mutant survivors stay listed)
+and ``signoff run --release`` has not been run; the items are listed in the
+integration notes (Open items). The committed views in ``signoff/views``
+are those of run f6z7, and the sign-off check ``rebuilt`` found them equal
+to the ones the run built.
 
 Deliverables
 ------------
 
 ``make signoff`` writes the delivered results to ``build/flow/eco/results``
 (``RESULTS``), and the flow's own to ``build/flow/results``. The sizes are
-those of run f6y.
+those of run f6z7.
 
 .. list-table::
    :header-rows: 1
@@ -31,11 +32,11 @@ those of run f6y.
    * - deliverable
      - file
      - built by
-     - size, run f6y
+     - size, run f6z7
    * - routed layout
      - ``RESULTS/6_final.gds``
      - ``make eco``
-     - 66,736,178 bytes
+     - 66,841,852 bytes
    * - abstract
      - ``signoff/views/chirp_acq.lef``, from ``RESULTS/chirp_acq.lef``
      - ``make eco``, ``make signed-views``
@@ -49,16 +50,16 @@ those of run f6y.
      - ``signoff/views/chirp_acq_fast.lib``, from
        ``RESULTS/chirp_acq_fast.lib``
      - ``make eco``, ``make signed-views``
-     - 152,825 bytes
+     - 152,826 bytes
    * - netlist, without filler cells
      - ``RESULTS/6_final.v``
      - ``make eco``
-     - 6,869,266 bytes
+     - 6,869,200 bytes
    * - parasitics, slow, typical and fast
      - ``RESULTS/6_final_slow.spef``, ``6_final_typ.spef``,
        ``6_final_fast.spef``
      - ``make eco``
-     - 58,654,821, 58,665,588 and 58,690,855 bytes
+     - 58,713,170, 58,723,995 and 58,750,141 bytes
    * - constraints, every mode and corner
      - ``constraints/chirp_acq.sdc``
      - committed
@@ -97,31 +98,32 @@ Acceptance
 ----------
 
 The release is complete when sign-off passes with the derate and the
-transition limits applied and the clock-trunk report is empty. Run f6y meets
-both conditions. Sign-off passes, and setup and hold are met in both modes
-at every corner, with a worst slack of +0.030 ns for setup and +0.047 ns for
-hold, and all nine macros keep the plan's clock lead. Its clock-trunk report
-has no finding (f6u: 7, f6t: 21, f6s: 70, f6e: 1,545). The items that keep
+transition limits applied and the clock-trunk report is empty. Run f6z7
+meets both conditions. Sign-off passes, and setup and hold are met in both
+modes at every corner, with a worst slack of +0.057 ns for setup and
++0.050 ns for hold, and all nine macros keep the plan's clock lead. Its
+clock-trunk report has no finding on 955 trunk and 1,401 leaf nets (f6z6:
+5, f6y: 0, f6e: 1,545). The items that keep
 release 1.0 a draft stand in the integration notes (Open items) and in
 ``signoff/pending`` with their causes and the attempts made.
 
-.. list-table:: Checks of the views and the kit, run f6y
+.. list-table:: Checks of the views and the kit, run f6z7
    :header-rows: 1
 
    * - check
      - result
    * - ``make check-views``, slow and fast
-     - pass, largest judged difference 7.7 ps
+     - pass, largest judged difference 7.9 ps
    * - ``make check-views-bad``
      - fails on both edited views, as it must
    * - ``make check-kit``
      - pass
    * - ``make check-kit-bad``
      - fails on all six planted loosenings, as it must
-   * - sign-off ``rebuilt``, committed views against those of run f6y
+   * - sign-off ``rebuilt``, committed views against those of run f6z7
      - the abstract and both Liberty views equal
    * - sign-off ``rebuilt``, committed clock-trunk report against the one
-       rebuilt (``--only rebuilt`` on f6t; the whole sign-off of f6y)
+       rebuilt (``--only rebuilt`` on f6t; the whole sign-off of f6z7)
      - equal (on f6t, fails on a copy with its last line taken out, as it
        must)
 
@@ -143,8 +145,11 @@ for those stages are those of commit 0a65fc0, stopped as the tidy pass
 began, and the rest resumed at commit 0a65fc0. It rebuilt f6y's netlist,
 DEF, abstract, timing views and SDC byte for byte, and its parasitics and
 GDS but for their dates; its sign-off read SIGNOFF PASS (31 checks) with
-``rebuilt`` equal, and every own check passed. Not yet run on this
-release: ``signoff run --release``, which by its help bars any open item and so cannot
+``rebuilt`` equal, and every own check passed. Run f6z7 was built in a
+scratch clone whose ECO stage resumed from f6z4's placed database (the run
+record "ECO trunks over displaced signal metal: runs f6z5 to f6z7"); no
+``make signoff`` from an empty build folder has rebuilt it yet. Not yet run
+on this release: ``signoff run --release``, which by its help bars any open item and so cannot
 pass while ``signoff/pending`` holds rows, the views' check on the typical
 view, and the flat timing of the block inside the chip.
 
@@ -160,17 +165,15 @@ attempts, and in the integration notes (Open items).
    * - item
      - best figure, run
      - cause
-   * - ECO stage not incremental
-     - 9,262 nets rerouted, run f6y (sign-off ``frozen``; f6u and f6t
-       9,219), within the stage's own goal of 10,500
-     - the router rewrites routed trunks that it reads back and once dropped
-       the Metal4 run from the ``pclk`` pin, so every trunk is routed again,
-       alone, and the signal nets beside trunk pins with it. Trials that
-       kept the trunks which meet the rule on the frozen layout (f6z1,
-       f6z2) left shorts where a routed trunk did not reuse a frozen stack.
-       Trial f6z4 routed the trunks in held sessions and rerouted 1,305 nets,
-       but its clk skew read 0.619 ns at slow and one net broke the antenna
-       rule
+   * - ECO stage reroutes more nets than it selects
+     - 2,078 nets rerouted, run f6z7 (sign-off ``frozen``; f6y 9,262,
+       within the stage's own goal of 10,500)
+     - the stage's passes select about 1,800 nets, each for a cause (the
+       trunks that the change alters or that break the trunk rule, routed in
+       held sessions, and the signal nets that they meet); the router moves
+       the wires of other nets that keep their guides in the signal, antenna
+       and diode passes. Held sessions for the signal nets too (trial f6z3)
+       did not converge
    * - mutant survivor 98, and survivors 7, 8, 28, 102 and 109
      - 6 survivors listed; mutants caught 90% and 85% against 85% and 70%.
        The term of survivor 102 is shown never to act by ``make

@@ -754,26 +754,37 @@ under 0.02 ns. The nets that a trial alters are estimated with Metal4's own
 resistance, which lay within 0.1 ns of the extraction on twelve tree nets of
 run f6.
 
-The stage routes in nine passes, each in an OpenROAD session of its own,
-since a second routing call in one session ran about twelve times slower.
-The trunks go first and alone, with Metal4 as the lowest routing layer, so
-the router reaches each trunk pin by a stack of vias from Metal1 to Metal4.
+The stage routes in passes, each in an OpenROAD session of its own, since a
+second routing call in one session ran about twelve times slower. The
+trunks go first and alone, with Metal4 as the lowest routing layer, so the
+router reaches each trunk pin by a stack of vias from Metal1 to Metal4.
 Routed among the other nets, trunks joined nearby pins on Metal2 and Metal3
-and reached pins by short jogs round their neighbours' wires. The signal
-nets with metal within 0.6 um of a trunk pin lose their wires beforehand.
-They are routed second, around the trunks, whose guides are taken away so
-that the router keeps their wires, together with the leaves that the stage
-alters and the leaves with wires on Metal4 or Metal5, whose guides are moved
-down to Metal2 and Metal3. Every other net keeps its guides there, so the
-router can move its wires for them. The third pass adds antenna diodes,
-routes the trunks that got one alone, as in the first, and extracts the
-saved layout. On that extraction the fourth pass sizes cells on paths within
-0.03 ns of failing setup at the slow corner, and, while the ``clk`` skew at
-the slow corner is over 0.58 ns with a macro clock pin as its earliest sink,
-gives that pin's buffer the next slower master, keeping the macro's lead at
-0.11 ns or more and its slacks; the macro step before it judged the skew on
-estimates, which read 0.045 ns under the extraction. The fourth pass then
-routes the other nets that got a diode and the nets of the changed cells.
+and reached pins by short jogs round their neighbours' wires. Only the
+trunks that the change alters or that break the trunk rule on the frozen
+layout (580 of 953 on run f6) lose their wires, and they are routed in held
+sessions: a scratch session reads the stage's database as DEF, makes every
+other net a special net whose metal is special wiring, and routes the
+trunks, whose wires are then written back into the stage's database. The
+router treats held metal as fixed, where it rewrites or crosses metal that
+it reads back as routed. Signal nets are held only below Metal4, so that
+the trunks take straight ways on Metal4 and Metal5; a signal net whose
+metal on Metal4 or Metal5 then lies within double spacing of a new trunk,
+or that a trunk meets in a session's violations, loses its wires. A trunk
+in a violation with another trunk or a supply net is routed again in the
+next session, up to six. The cleared signal nets are routed second, around
+the trunks, whose guides are taken away so that the router keeps their
+wires, together with the leaves that the stage alters and the leaves with
+wires on Metal4 or Metal5, whose guides are moved down to Metal2 and
+Metal3. Every other net keeps its guides there, so the router can move its
+wires for them. The third pass adds antenna diodes, routes the trunks that
+got one alone, as in the first, and extracts the saved layout. On that
+extraction the fourth pass sizes cells on paths within 0.03 ns of failing
+setup at the slow corner, and, while the ``clk`` skew at the slow corner is
+over 0.58 ns with a macro clock pin as its earliest sink, gives that pin's
+buffer the next slower master, keeping the macro's lead at 0.11 ns or more
+and its slacks; the macro step before it judged the skew on estimates,
+which read 0.045 ns under the extraction. The fourth pass then routes the
+other nets that got a diode and the nets of the changed cells.
 
 Two tidy passes follow. The fifth first gives a leaf buffer's sinks whose
 straight line from the buffer crosses the keep-out a buffer at their mean,
@@ -806,22 +817,35 @@ router keeps the trunks' double spacing along a run but not at a corner.
 Under those obstructions the router counts tens of thousands of markers
 against other nets' fixed metal, and its report stops at 10,000 of a kind,
 so the sixth pass can leave shorts that its report does not name. Two
-passes without the leaves' obstructions follow. The seventh (mend) routes
-again the signal nets named in a violation between two nets and every
-signal net with metal on Metal2 to Metal4 within 2 um of one, up to three
-calls, each driven by the last call's report. The eighth (corner) routes
-again, under the same trunk obstructions, the signal nets still nearer than
-double spacing to a trunk wire on Metal4 or Metal5.
+passes without the leaves' obstructions follow. The seventh (mend) first
+gives diodes to the nets that the sixth left over the antenna rule, since
+it repairs none, and then routes again the nets that got one, the signal
+nets within 0.6 um of the new diodes' pins, the signal nets named in a
+violation between two nets and every signal net with metal on Metal2 to
+Metal4 within 2 um of one, up to three calls, each driven by the last
+call's report. The eighth (corner) routes again, under the same trunk
+obstructions, the signal nets still nearer than double spacing to a trunk
+wire on Metal4 or Metal5.
+
+The ninth (setup) extracts the layout in a session of its own and, on that
+extraction, puts a ``sg13g2_buf_1`` between a macro's feed and its clock
+pins while the ``clk`` skew at the slow corner is over 0.58 ns with that
+macro's pin earliest, or while a macro leads its flops by more than 0.3 ns,
+as long as the lead stays at least 0.11 ns and the macro's slacks hold; the
+fourth pass's trim has no slower master for a feed that is already
+``sg13g2_dlygate4sd2_1``. It then sizes the cells on paths within 0.1 ns of
+failing setup at the slow corner and routes the nets of both and the signal
+nets beside their pins.
 
 The last routes the trunks from the ``clk`` and ``pclk`` ports again, alone,
 since a later pass that read the ``pclk`` trunk back dropped the Metal4 run
-from its pin. Every trunk is routed
-again, because an incremental route rewrote untouched trunks and opened
-``pclk`` ("ECO stage on run f6: clock leaves and a full reroute" (run records), "ECO stage on run f6: trunk via stacks and macro clock leads" (run records),
+from its pin ("ECO stage on run f6: clock leaves and a full reroute" (run records), "ECO stage on run f6: trunk via stacks and macro clock leads" (run records),
 "ECO stage on run f6 in five passes: run f6s" (run records), "ECO tidy passes on run f6s: run f6t" (run records),
 "ECO tidy passes with trunk groups and grown leaf obstructions: run f6u" (run records),
 "Leaf buffers across the keep-out: runs f6v and f6w" (run records),
-"Mend and corner passes after the leaf pass: runs f6x and f6y" (run records)).
+"Mend and corner passes after the leaf pass: runs f6x and f6y" (run records),
+"ECO routing in held sessions: trials f6z3 and f6z4" (run records),
+"ECO trunks over displaced signal metal: runs f6z5 and f6z6" (run records)).
 
 The 176 clock gates are ``sg13g2_slgcp_1`` cells instantiated in
 ``acq_clock_gate``, with their test enable on ``scan_en``. The platform lists

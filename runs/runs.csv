@@ -48,3 +48,6 @@ f6y2,ECO stage of commit ef4ef56 from f6y's diode-pass database (tidy passes sor
 f6y3,ECO stage of commit 85e38ea from f6y's diode-pass database (a later session than f6y2),39977,GDS and hand-off views (every database from the tidy pass on equal to f6y2's; sign-off not run),,,,0,,1964828,ECO stage that keeps the frozen trunks: trials f6z1 and f6z2
 f6z3,ECO stage of commit 676c0d3 with trunks and signal nets routed in held sessions (trial in a scratch clone),39977,ECO routing (stopped: held signal sessions left 165 violations after five rounds and 58 nets had no wires),,,,0,165 violations,,ECO routing in held sessions: trials f6z3 and f6z4
 f6z4,ECO stage of commit 676c0d3 with the trunks routed in held sessions and the flow split at the placed database (trial in a scratch clone),39977,GDS and whole sign-off with chirp_acq_eco (SIGNOFF FAIL: antenna 1 net and rebuilt; own clk skew 0.619 ns at slow; 1305 nets rerouted),0.032,0,0.032,0,0,,ECO routing in held sessions: trials f6z3 and f6z4
+f6z5,ECO stage with the trunks routed in held sessions over signal nets held below Metal4 and antenna repair in the mend pass (scratch clone from f6z4's placed database),39977,GDS and whole sign-off with chirp_acq_eco (SIGNOFF FAIL: slack; own macro lead of u_acc2 0.308 ns; 2058 nets rerouted),-0.052,-0.085,0.050,0,0,,ECO trunks over displaced signal metal: runs f6z5 to f6z7
+f6z6,f6z5's stage with the setup pass before the port pass (lead buffers routed as leaves),39977,GDS; sign-off stopped after its timing checks (setup and hold met); own clock-trunk report 5 findings,0.064,0,0.050,0,,,ECO trunks over displaced signal metal: runs f6z5 to f6z7
+f6z7,f6z6 with the lead trunks routed in a held session (scratch clone; the delivered layout),39977,GDS and whole sign-off with chirp_acq_eco (SIGNOFF PASS; recorded; every own check passes; 2078 nets rerouted),0.057,0,0.050,0,0,1964804,ECO trunks over displaced signal metal: runs f6z5 to f6z7

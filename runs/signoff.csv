@@ -18,16 +18,16 @@ chirp_acq,wire_length_um,3.33565e+06
 chirp_acq_eco,bench_load_pct,45.58
 chirp_acq_eco,bench_report_latency_cycles,12
 chirp_acq_eco,bench_spectrum_cycles,3421
-chirp_acq_eco,cell_area_um2,962957
+chirp_acq_eco,cell_area_um2,962933
 chirp_acq_eco,core_area_um2,3.08565e+06
 chirp_acq_eco,die_area_um2,3.2432e+06
 chirp_acq_eco,excepted_endpoints,2926
 chirp_acq_eco,exceptions,12
-chirp_acq_eco,hold_slack_ns,0.046525
+chirp_acq_eco,hold_slack_ns,0.050411
 chirp_acq_eco,max_delays_ns,28.6956
 chirp_acq_eco,period_ns,8.6956
-chirp_acq_eco,power_mw,31.9742
-chirp_acq_eco,setup_slack_ns,0.029831
+chirp_acq_eco,power_mw,31.9693
+chirp_acq_eco,setup_slack_ns,0.057435
 chirp_acq_eco,synth_cells,49748
 chirp_acq_eco,timed_endpoints,26271
-chirp_acq_eco,wire_length_um,3.33891e+06
+chirp_acq_eco,wire_length_um,3.33758e+06
