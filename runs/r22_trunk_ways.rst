@@ -41,6 +41,8 @@ Fixes
   are routed with the mend's own nets. A first form that repaired after a
   routing call, in the same session, left four nets near the diodes
   without wires, a trunk among them (a test on f6z4's leaf-pass database).
+  The final form, on the same database, left no antenna violation and
+  every net routed.
 - A setup pass on the routed layout (``flow/eco_setup.tcl``), added after
   f6z5's sign-off, described below.
 
