@@ -243,7 +243,12 @@ Not run or not checked
   run's clone began with f6z4's build, whose flow databases are f6's and
   whose placed ECO database this commit's ``flow/eco.tcl`` writes, and each
   pass ran once at eight threads. The stamps of every ECO pass in that build
-  match this commit's scripts.
+  match this commit's scripts. A second run of the setup pass, the port
+  pass and the views from the same corner-pass database, in a copy of the
+  build at commit 9b619fc (11:50 to 12:19, eight threads, beside a CI run),
+  wrote the setup-pass and routed databases, DEF, netlist, SDC, abstract and
+  both timing views byte for byte as f6z7's. The earlier passes were not
+  repeated.
 - f6z6's sign-off was stopped after its timing checks, and its DRC, LVS and
   power were not read.
 - The mend pass's last call reported the stale Metal2 short above, which
