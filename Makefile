@@ -150,6 +150,19 @@ survivor-proof-loading_held: survivor-proof-load_apart
 survivor-proofs-bad:
 	tests/formal/survivor_proofs_bad.sh $(SURVIVORS)_bad
 
+# proof that each statistics snapshot was loaded after its own request, on the register file alone with both
+# clocks free, and the cover that reaches a second completed snapshot at the clocks' ratio
+SNAPSHOT_PROOF = build/formal/snapshot
+
+.PHONY: snapshot-proof snapshot-proof-bad
+
+snapshot-proof:
+	python3 tests/formal/snapshot_model.py $(SNAPSHOT_PROOF)
+	cd $(SNAPSHOT_PROOF) && sby -f snapshot.sby fresh fresh_ratio reach
+
+snapshot-proof-bad:
+	tests/formal/snapshot_proof_bad.sh $(SNAPSHOT_PROOF)_bad
+
 # reference model self-test
 model-test:
 	python3 model/test_model.py
@@ -165,7 +178,7 @@ cases:
 	python3 model/make_cases.py --candidates $(CANDIDATES) --out tests/cases
 
 ci: function model-test place check-floorplan test-check-floorplan early xcheck xcheck-bad scan-shift scan-shift-bad \
-	check-kit check-kit-bad
+	check-kit check-kit-bad snapshot-proof snapshot-proof-bad
 	@echo "ci: $(words $^) passed, 0 failed"
 
 # layout pictures of the routed block for the documents: the routed view, the placement with the macros

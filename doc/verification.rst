@@ -549,8 +549,16 @@ survivors:
   shift of 1 or 2, can pass.
 - The statistics snapshot may be captured at any clk edge between the
   request and its completion, so a holding register that is captured again
-  while the handshake is in progress gives statistics that are just as
-  valid.
+  while the handshake is in progress mostly gives statistics that are just
+  as valid. Survivor 28 (the clk domain clears its acknowledge in every
+  cycle without a capture, so that the acknowledge toggles while the request
+  is high) also breaks the crossing in one window: when ``SNAPSHOT`` is
+  written in the first pclk cycle after a completion, a toggle that the pclk
+  domain samples late completes the new snapshot at once with a holding
+  register loaded one clk edge before the write. The bench can write in that
+  cycle only blind, and then cannot tell from the ports whether the write
+  was merged into the snapshot that was completing, which may return older
+  statistics. The snapshot proof below fails on this mutant.
 - The clk-domain copy of the settings is loaded with the first set after
   ``rst_n``, before any sample can be taken, so its own reset value is never
   used.
@@ -772,3 +780,36 @@ survivor-proofs-bad`` on this revision, 23 min 57 s in all.
      - 172 steps, a candidate meets the evaluators before the last down
        entry has arrived
      - 2 min 46 s
+
+The statistics crossing has a proof of its own. ``make snapshot-proof``
+(``tests/formal/snapshot.sby``, with the copy written by
+``tests/formal/snapshot_model.py``) takes the register file alone as the top,
+with every input free, both resets low in the first step and high from then
+on, ``scan_en`` at 0, and each clock gate written as an enable on the clock
+that it gates. Both clocks are free inputs in SymbiYosys's multiclock mode, so
+any order of clk and pclk edges is allowed. The properties
+(``tests/formal/snapshot_properties.vh``) give each snapshot request a tag
+in the pclk domain at the edge at which ``snapshot_request`` rises; the
+holding register takes the tag of the request when it loads, and whenever
+the pclk domain is about to copy the holding register, the two tags must be
+equal. So every snapshot that software reads was loaded after its own
+request rose. A second load for the same request carries the same tag and
+is not seen by the property.
+Task ``fresh`` proves this with ``abc pdr`` for free clocks, task
+``fresh_ratio`` for clocks with two or three clk edges between consecutive
+pclk edges, as at 115 MHz and 50 MHz, and task ``reach`` (``smtbmc yices``,
+cover mode) reaches a second completed snapshot at that ratio, in 48 steps,
+so the assumptions leave the property something to check. Each task takes
+about a second. The proof holds only after one reset of both domains at the
+start; a reset of one domain while the other runs is not covered.
+
+``make snapshot-proof-bad`` (``tests/formal/snapshot_proof_bad.sh``) runs
+``fresh`` and ``fresh_ratio`` on a copy with survivor 28 as a patch
+(``tests/formal/snapshot_acknowledge_toggles.patch``), and both must fail.
+``fresh`` fails with a counterexample of 24 steps and ``fresh_ratio`` with
+one of 39: the pclk domain completes a snapshot, ``SNAPSHOT`` is written at
+the next pclk edge, the request rises while the late acknowledge is still
+sampled high, and the copy takes a holding register loaded one clk edge
+before the write. Both targets run in ``make ci``. The sign-off's mutant
+check reads only the bench, so it still counts survivor 28.
+

@@ -15,7 +15,7 @@ f6z7 was built in a scratch clone whose build held f6z4's flow and ECO databases
 | area | state |
 |---|---|
 | RTL | frozen at `CANDIDATES` = 4; the bench also runs at K = 8 for the report latency |
-| testbench | 12 runs on RTL and netlists, all pass; lines 99.8%, branches 98.2%; mutants 90% and 85% caught; survivors 7, 8, 28, 98, 102 and 109 listed with reasons; the term of survivor 102 is shown never to act by `make pairing-proof` (SymbiYosys, about 5 to 9 minutes), which fails on a broken copy (`make pairing-proof-bad`, 50 minutes); own proofs for survivors 7, 8 and 98 (`make survivor-proofs`) are decided in two runs each, 7 in 2 to 4 minutes per task, 8 in 6 to 10 minutes and 98 in three chained tasks of 3 to 10 minutes each; each fails on a planted change (`make survivor-proofs-bad`, about 3 to 5 minutes each) |
+| testbench | 12 runs on RTL and netlists, all pass; lines 99.8%, branches 98.2%; mutants 90% and 85% caught; survivors 7, 8, 28, 98, 102 and 109 listed with reasons; the snapshot proof (`make snapshot-proof`, a few seconds) shows that every statistics snapshot was loaded after its own request and fails on survivor 28 (`make snapshot-proof-bad`); the term of survivor 102 is shown never to act by `make pairing-proof` (SymbiYosys, about 5 to 9 minutes), which fails on a broken copy (`make pairing-proof-bad`, 50 minutes); own proofs for survivors 7, 8 and 98 (`make survivor-proofs`) are decided in two runs each, 7 in 2 to 4 minutes per task, 8 in 6 to 10 minutes and 98 in three chained tasks of 3 to 10 minutes each; each fails on a planted change (`make survivor-proofs-bad`, about 3 to 5 minutes each) |
 | flow | synthesis to GDS, about 1 h 15 min at 8 threads, then the ECO stage on the routed database: placement of the change (about 30 min on f6y), the trunk step in held sessions (12 min on f6z5) and eleven routing passes (about 2 h on f6z5 and f6z7), and the hand-off views of its result |
 | own checks | floorplan (28 items), four-state reset, scan shift, clock skew, clock slew, port registers, macro clock lead, clock-trunk report, abstract, timing views, run-time kit and keep-out power, each seen failing on a planted fault or on the layout |
 
@@ -63,7 +63,7 @@ The project needs the installed tools of the machine, which no package registry 
 | OpenROAD | floorplan, scan, power grid, placement, clock tree, routing, ECO |
 | Verilator | the testbench |
 | Icarus Verilog 13 | the four-state reset simulation and the scan shift simulation |
-| SymbiYosys (SBY 0.68) with Yosys and ABC | the pairing proof and the survivor proofs (`make pairing-proof`, `make survivor-proofs` and their `-bad` targets), not part of `make ci` |
+| SymbiYosys (SBY 0.68) with Yosys, ABC, Z3 and Yices | the snapshot proof (`make snapshot-proof` and `make snapshot-proof-bad`, part of `make ci`), and the pairing proof and the survivor proofs (`make pairing-proof`, `make survivor-proofs` and their `-bad` targets), not part of `make ci` |
 | KLayout | GDS and the layout picture |
 | Python 3 with NumPy | the reference model and case generator |
 | IHP SG13G2 PDK (`$PDK_ROOT/ihp-sg13g2`) | cells and SRAM macros |
@@ -76,7 +76,7 @@ The project needs the installed tools of the machine, which no package registry 
 
 | command | result |
 |---|---|
-| `make ci` | the test command: lock, design, testbench, coverage and mutants through `signoff`, the bench at K = 8, the flow through placement, `signoff --early` on the placed database, the floorplan check, the four-state reset simulation, the scan shift simulation and the run-time kit check, each with its failing input |
+| `make ci` | the test command: lock, design, testbench, coverage and mutants through `signoff`, the bench at K = 8, the flow through placement, `signoff --early` on the placed database, the floorplan check, the four-state reset simulation, the scan shift simulation, the run-time kit check and the snapshot proof, each with its failing input |
 | `make place` | synthesis, floorplan, scan replacement, power grid, global placement, chain stitching, detailed placement |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make handoff` | the flow to GDS, LEF, Liberty at three corners, netlist, SPEF and SDC in `build/flow/results` |
