@@ -260,6 +260,30 @@ window X0 Y0 X1 Y1`` (um) in its log. In runs f6 and f6e it is the box from (710
 725.21) to (770.16, 745.21) um, and the abstract leaves it open on Metal4,
 Metal5 and TopMetal1.
 
+Abstract and antennas
+---------------------
+
+``signoff/views/chirp_acq.lef`` is the block's abstract (``make lef``,
+``scripts/abstract_lef.tcl``): the outline, the signal pins on Metal2 to
+Metal4, the supply pins on the TopMetal1 straps, and obstructions over the
+rest of Metal1 to TopMetal1 with the keep-out and the monitor access window
+left open. Each signal pin carries the antenna areas of the cell pins that
+its net joins inside the block, from the cells' LEF files: an
+``ANTENNAGATEAREA`` (oxide model ``OXIDE1``) for the gates that a wire of the
+chip charges through the pin, and an ``ANTENNADIFFAREA`` for the drivers and
+diodes that discharge it, both on the pin's layer. On the delivered layout
+73 pins have a gate area (the input buffers and hold delay cells behind the
+inputs), 100 have a diffusion area (the output buffers), and 18 inputs that
+the block leaves unconnected (``apb_paddr[1:0]``, ``apb_pwdata[31:16]``) have
+neither. The block's own metal on those nets is not given
+(``ANTENNAPARTIALMETALAREA``); the block's antenna check covers it up to the
+pin. The chip's antenna repair reads the areas from the abstract, so a
+net of the chip that reaches an input pin on a lower metal than its driver
+is judged with the block's gate. ``make check-lef`` compares the abstract
+with the routed database, antenna areas included, and fails on a copy with
+one pin moved and on a copy with one gate area doubled
+(``make check-lef-bad``).
+
 Timing views
 ------------
 

@@ -54,9 +54,12 @@ $(FINAL) &: $(RESULTS)/5_2_detail_route.odb $(STAMPS)/finish.sum $(BACKEND)
 
 final: $(FINAL)
 
-# abstract from the final database
-$(RESULTS)/chirp_acq.lef: $(RESULTS)/6_final.odb scripts/abstract_lef.tcl scripts/geometry.tcl
-	LEF_DB=$(RESULTS)/6_final.odb LEF_FILE=$@ openroad -exit -no_init -threads 1 scripts/abstract_lef.tcl \
+# abstract from the final database, with the antenna areas of the cell pins that each signal pin joins
+ANTENNA_LEFS = $(KIT)/platform/lef/sg13g2_stdcell.lef $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
+
+$(RESULTS)/chirp_acq.lef: $(RESULTS)/6_final.odb scripts/abstract_lef.tcl scripts/geometry.tcl scripts/antenna_areas.tcl
+	LEF_DB=$(RESULTS)/6_final.odb LEF_FILE=$@ LEF_CELLS="$(ANTENNA_LEFS)" openroad -exit -no_init -threads 1 \
+		scripts/abstract_lef.tcl \
 		2>&1 | tee $(LOGS)/6_abstract.log
 
 lef: $(RESULTS)/chirp_acq.lef

@@ -37,11 +37,11 @@ keepout-power-bad: $(RESULTS)/6_final.odb
 
 # abstract against the routed database, and a copy with one pin moved
 check-lef: $(RESULTS)/chirp_acq.lef
-	CHECK_DB=$(RESULTS)/6_final.odb CHECK_LEF=$(RESULTS)/chirp_acq.lef openroad -exit -no_init -threads 1 \
-		scripts/check_lef.tcl 2>&1 | tee $(LOGS)/check_lef.log
+	CHECK_DB=$(RESULTS)/6_final.odb CHECK_LEF=$(RESULTS)/chirp_acq.lef CHECK_CELLS="$(ANTENNA_LEFS)" \
+		openroad -exit -no_init -threads 1 scripts/check_lef.tcl 2>&1 | tee $(LOGS)/check_lef.log
 
 check-lef-bad: $(RESULTS)/chirp_acq.lef
-	tests/cases/check_lef_bad.sh $(RESULTS)/6_final.odb $(RESULTS)/chirp_acq.lef $(CHECKS)/lef_bad
+	tests/cases/check_lef_bad.sh $(RESULTS)/6_final.odb $(RESULTS)/chirp_acq.lef $(CHECKS)/lef_bad "$(ANTENNA_LEFS)"
 
 # committed views of the routed database: the abstract for integration and the pin table
 lef-view: $(RESULTS)/chirp_acq.lef

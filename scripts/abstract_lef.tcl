@@ -1,6 +1,8 @@
 source scripts/geometry.tcl
+source scripts/antenna_areas.tcl
 set database $::env(LEF_DB)
 set lef_file $::env(LEF_FILE)
+set cell_lefs $::env(LEF_CELLS)
 read_db $database
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -72,6 +74,25 @@ foreach name [concat [lsort -dictionary $signals] [lsort $supplies]] {
     lappend pins [list $name [$bterm getIoType] [$bterm getSigType] $ports]
 }
 
+# antenna areas of the signal pins
+# The top's antenna check sees the block only through its abstract: each signal pin carries the gate area
+# and the diffusion area that its net joins inside the block. The block's own metal on the net is not
+# given (no ANTENNAPARTIALMETALAREA); the block's check covers it up to the pin.
+set cell_areas [cell_antenna_areas $cell_lefs]
+set antenna {}
+set no_gate {}
+foreach name $signals {
+    set net [[$block findBTerm $name] getNet]
+    if {$net eq "NULL"} { error "$name has no net" }
+    dict set antenna $name [net_antenna_areas $net $cell_areas]
+    lassign [dict get $antenna $name] gate diff
+    if {$gate == 0 && $diff == 0} {
+        # only a pin that the block leaves unconnected may go without
+        if {[llength [$net getITerms]] > 0} { error "$name joins cell pins without an antenna area" }
+        lappend no_gate $name
+    }
+}
+
 # obstructions: the die less the openings and the pins, layer by layer
 set obstructions {}
 foreach layer $layers {
@@ -108,6 +129,15 @@ foreach pin $pins {
     puts $out "  PIN $name"
     puts $out "    DIRECTION $direction ;"
     puts $out "    USE $use ;"
+    if {[dict exists $antenna $name]} {
+        lassign [dict get $antenna $name] gate diff
+        set layer [lindex [dict keys [lindex $ports 0]] 0]
+        if {$gate > 0} {
+            puts $out "    ANTENNAMODEL OXIDE1 ;"
+            puts $out "      ANTENNAGATEAREA [format %.4f $gate] LAYER $layer ;"
+        }
+        if {$diff > 0} { puts $out "    ANTENNADIFFAREA [format %.4f $diff] LAYER $layer ;" }
+    }
     foreach port $ports {
         puts $out "    PORT"
         dict for {layer boxes} $port {
@@ -130,6 +160,15 @@ puts $out "END LIBRARY"
 close $out
 
 puts "abstract of $design from $database: [um [$die xMax]] x [um [$die yMax]] um on [lindex $sites 0], [llength $pins] pins"
+set gated 0
+set diffused 0
+dict for {name entry} $antenna {
+    lassign $entry gate diff
+    if {$gate > 0} { incr gated }
+    if {$diff > 0} { incr diffused }
+}
+puts "  antenna areas on [dict size $antenna] signal pins: $gated with a gate area, $diffused with a diffusion area,\
+    [llength $no_gate] unconnected inside the block without either: $no_gate"
 dict for {layer boxes} $obstructions {
     set open [expr {[dict exists $openings $layer] ? [llength [dict get $openings $layer]] : 0}]
     set pin_count [expr {[dict exists $pin_boxes $layer] ? [llength [dict get $pin_boxes $layer]] : 0}]

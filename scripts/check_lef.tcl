@@ -1,6 +1,8 @@
 source scripts/geometry.tcl
+source scripts/antenna_areas.tcl
 set database $::env(CHECK_DB)
 set lef_file $::env(CHECK_LEF)
+set cell_lefs $::env(CHECK_CELLS)
 read_db $database
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -71,7 +73,7 @@ foreach line $lef_lines {
                 dict set lef site $value
             } elseif {[regexp {^PIN (\S+)$} $text -> pin]} {
                 if {[dict exists $lef_pins $pin]} { error "$lef_file:$line_number: pin $pin twice" }
-                dict set lef_pins $pin {direction "" use "" shapes {}}
+                dict set lef_pins $pin {direction "" use "" shapes {} model "" gate {} diff {}}
                 set context pin
             } elseif {$text eq "OBS"} {
                 set context obs
@@ -85,6 +87,16 @@ foreach line $lef_lines {
                 dict set lef_pins $pin direction $value
             } elseif {[regexp {^USE (\S+) ;$} $text -> value]} {
                 dict set lef_pins $pin use $value
+            } elseif {[regexp {^ANTENNAMODEL (OXIDE\d+) ;$} $text -> value]} {
+                dict set lef_pins $pin model $value
+            } elseif {[regexp {^ANTENNA(GATE|DIFF)AREA (\S+) LAYER (\S+) ;$} $text -> kind value layer]} {
+                if {![string is double -strict $value]} { error "$lef_file:$line_number: $value is not a number" }
+                set key [string tolower $kind]
+                if {[dict get $lef_pins $pin $key] ne ""} { error "$lef_file:$line_number: a second $key area for $pin" }
+                if {$key eq "gate" && [dict get $lef_pins $pin model] ne "OXIDE1"} {
+                    error "$lef_file:$line_number: gate area of $pin outside the OXIDE1 model"
+                }
+                dict set lef_pins $pin $key [list $value $layer]
             } elseif {$text eq "PORT"} {
                 set context port
                 set layer ""
@@ -123,6 +135,18 @@ set obstruction_count [llength [concat {*}[dict values $obstructions]]]
 if {[llength [$master getMTerms]] != [dict size $lef_pins] || [llength [$master getObstructions]] != $obstruction_count} {
     error "OpenROAD read [llength [$master getMTerms]] pins and [llength [$master getObstructions]] obstructions,\
         this check [dict size $lef_pins] and $obstruction_count"
+}
+
+set modelled 0
+foreach mterm [$master getMTerms] {
+    if {[$mterm hasDefaultAntennaModel]} { incr modelled }
+}
+set gate_pins 0
+dict for {name pin} $lef_pins {
+    if {[dict get $pin gate] ne ""} { incr gate_pins }
+}
+if {$modelled != $gate_pins} {
+    error "OpenROAD read an antenna model on $modelled pins, this check a gate area on $gate_pins"
 }
 
 # size, site and origin
@@ -184,6 +208,34 @@ foreach bterm [$block getBTerms] {
 }
 dict for {name pin} $lef_pins {
     if {[$block findBTerm $name] eq "NULL"} { finding "LEF pin $name is not a port of the block" }
+}
+
+# antenna areas: each signal pin gives the gate and diffusion areas that its net joins inside the block,
+# summed from the cells' LEF files, on the pin's own layer; a supply pin gives none
+set cell_areas [cell_antenna_areas $cell_lefs]
+set antenna_counts {gate 0 diff 0}
+dict for {name pin} $lef_pins {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} continue
+    set expected {0.0 0.0}
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+        set net [$bterm getNet]
+        if {$net ne "NULL"} { set expected [net_antenna_areas $net $cell_areas] }
+    }
+    set layers_of_pin [lsort -unique [lmap shape [dict get $pin shapes] { lindex $shape 0 }]]
+    foreach key {gate diff} value $expected {
+        set given [dict get $pin $key]
+        if {$given eq ""} {
+            if {$value > 0} { finding "pin $name: no $key area in the LEF, [format %.4f $value] um2 in the database" }
+            continue
+        }
+        dict incr antenna_counts $key
+        lassign $given area layer
+        if {abs($area - $value) > 6e-5} {
+            finding "pin $name: $key area $area um2 in the LEF, [format %.4f $value] um2 in the database"
+        }
+        if {$layer ni $layers_of_pin} { finding "pin $name: $key area on $layer, the pin is on $layers_of_pin" }
+    }
 }
 
 # supply pins on the TopMetal1 straps
@@ -372,6 +424,7 @@ foreach key {size site} {
 }
 puts "  macro $macro, size [lmap value [dict get $lef size] { microns $value }] um, site [dict get $lef site],\
     [dict size $lef_pins] pins, $obstruction_count obstruction rectangles"
+puts "  antenna areas: [dict get $antenna_counts gate] pins with a gate area, [dict get $antenna_counts diff] with a diffusion area"
 puts "  keep-out on Metal1 to Metal3 [dict get $state keep-out], monitor access window [dict get $state {monitor access window}]"
 puts "  $shape_count block shapes on [dict size $counts] layers, uncovered: [expr {[dict size $uncovered] ? $uncovered : 0}]"
 foreach line [lrange $findings 0 29] { puts "  $line" }

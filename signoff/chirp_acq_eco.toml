@@ -9,11 +9,11 @@ start = "build/flow/results/6_final.odb"
 keep = ["logic", "ports", "pins", "pin_order", "outline"]
 reason = "the ECO changes only clock leaf and macro clock feeds, buffer sizes, slew buffers and diodes on the routed layout"
 
-# The stage adds few cells and removes none (run f6t: one slew buffer added, the 28 antenna diodes not
-# counted by sign-off, 13 cells resized). Every one of the 953 trunks is routed again by design, and so
-# are the signal nets with metal within 0.6 um of a trunk pin (8,525 on run f6e's layout), which make room
-# for the trunks' via stacks (9,219 nets rerouted on f6t). The other nets that it did not alter keep their
-# wires.
+# The stage adds few cells and removes none (run f6z7: 6 cells added, 16 resized, the antenna diodes not
+# counted by sign-off). It routes again the trunks that the change alters or that break the trunk rule (580
+# of 953 on f6z7), the signal nets that those trunks meet (917), and the nets that its later passes alter;
+# the router moves the wires of some more in the signal, antenna and diode passes, 2,078 nets rerouted on
+# f6z7 in all (9,262 on f6y, whose stage routed every trunk again). The other nets keep their wires.
 [[goal]]
 figure = "cells_added"
 max = 20
@@ -24,7 +24,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 10500
+max = 2200
 
 # the committed clock-trunk report against the one that make clock-trunk writes from the same layout
 [[rebuilt]]
