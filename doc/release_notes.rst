@@ -40,7 +40,7 @@ those of run f6z7.
    * - abstract
      - ``signoff/views/chirp_acq.lef``, from ``RESULTS/chirp_acq.lef``
      - ``make eco``, ``make signed-views``
-     - 51,821 bytes
+     - 61,131 bytes, with the antenna areas of the signal pins
    * - timing view, slow corner
      - ``signoff/views/chirp_acq_slow.lib``, from
        ``RESULTS/chirp_acq_slow.lib``
@@ -167,7 +167,7 @@ attempts, and in the integration notes (Open items).
      - cause
    * - ECO stage reroutes more nets than it selects
      - 2,078 nets rerouted, run f6z7 (sign-off ``frozen``; f6y 9,262,
-       within the stage's own goal of 10,500)
+       within the stage's own goal of 2,200)
      - the stage's passes select about 1,800 nets, each for a cause (the
        trunks that the change alters or that break the trunk rule, routed in
        held sessions, and the signal nets that they meet); the router moves
@@ -178,8 +178,10 @@ attempts, and in the integration notes (Open items).
      - 6 survivors listed; mutants caught 90% and 85% against 85% and 70%.
        The term of survivor 102 is shown never to act by ``make
        pairing-proof``, which sign-off's count does not read. Own proofs
-       of survivors 7, 8 and 98 (``make survivor-proofs``) are decided
-     - not visible at the ports (verification plan, Limits of the bench)
+       of survivors 7, 8 and 98 (``make survivor-proofs``) are decided.
+       The snapshot proof (``make snapshot-proof``) fails on survivor 28
+     - not visible at the ports, or, for survivor 28, not told apart from a
+       merged snapshot request (verification plan, Limits of the bench)
    * - release 1.0
      - not declared
      - the items above stay in ``signoff/pending``; ``signoff run

@@ -47,7 +47,7 @@ Every figure below is from run f6z7 unless named otherwise: f6's flow and this c
 | mutants caught | 85% and 70% | 90%, 85% | sign-off |
 | outline | 1.5 : 1 | 2,205.63 x 1,470.42 um, frozen | sign-off `goals` |
 | utilization | 52% at the floorplan | 52.0% at the floorplan, 63.7% routed | floorplan check, sign-off |
-| ECO size | at most 20 cells added, none removed, 10,500 nets rerouted (own goals) | 6 cells added (f6u's one, the 3 leaf-buffer copies and the 2 lead buffers of the setup pass; sign-off does not count the antenna diodes), 16 resized, 6 moved, none removed, 2,078 nets rerouted (f6y: 9,262); logic, ports and pins of f6 kept | sign-off `frozen` and `goals` |
+| ECO size | at most 20 cells added, none removed, 2,200 nets rerouted (own goals; 10,500 before this commit) | 6 cells added (f6u's one, the 3 leaf-buffer copies and the 2 lead buffers of the setup pass; sign-off does not count the antenna diodes), 16 resized, 6 moved, none removed, 2,078 nets rerouted (f6y: 9,262); logic, ports and pins of f6 kept | sign-off `frozen` and `goals` |
 | keep-out | about 6%, at W/3 and H/2 | 6.02%, centre within 0.09 um; monitor access window 60 x 20 um | floorplan check |
 | standard cells | about 31,000 | 39,977 logic cells at K = 4 (49,748 with synthesis buffers); the planned size is restated in the specification | sign-off |
 | global route overflow | 0 | 0 | stage 5_1 |
