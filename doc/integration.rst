@@ -287,8 +287,9 @@ one pin moved and on a copy with one gate area doubled
 Timing views
 ------------
 
-``signoff/views/chirp_acq_slow.lib`` and ``signoff/views/chirp_acq_fast.lib``
-describe the cell ``chirp_acq`` in function mode, with the abstract
+``signoff/views/chirp_acq_slow.lib``, ``signoff/views/chirp_acq_typ.lib`` and
+``signoff/views/chirp_acq_fast.lib`` describe the cell ``chirp_acq`` in
+function mode, with the abstract
 ``signoff/views/chirp_acq.lef``. ``make views`` writes them from the routed
 database, one corner in each OpenROAD session, from the block's SDC without
 its driving cells.
@@ -303,8 +304,9 @@ transition limits on every signal pin, 0.4 ns on ``clk`` and ``pclk`` and
 
 To use the views:
 
-- Read the slow view for the slow corner and the fast view for the fast
-  corner.
+- Read the slow view for the slow corner, the typical view for the typical
+  corner and the fast view for the fast corner. The typical view, like the
+  slow one, gives the late clock-to-output delays.
 - Propagate the top's clocks to the block's clock pins. The arcs count from
   those pins and include the block's insertion delay. With an ideal clock
   OpenSTA takes that delay out of the arcs again.

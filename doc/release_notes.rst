@@ -46,6 +46,11 @@ those of run f6z7.
        ``RESULTS/chirp_acq_slow.lib``
      - ``make eco``, ``make signed-views``
      - 152,820 bytes
+   * - timing view, typical corner
+     - ``signoff/views/chirp_acq_typ.lib``, from
+       ``RESULTS/chirp_acq_typ.lib``
+     - ``make eco``, ``make signed-views``
+     - 152,818 bytes
    * - timing view, fast corner
      - ``signoff/views/chirp_acq_fast.lib``, from
        ``RESULTS/chirp_acq_fast.lib``
@@ -114,6 +119,9 @@ release 1.0 a draft stand in the integration notes (Open items) and in
      - result
    * - ``make check-views``, slow and fast
      - pass, largest judged difference 7.9 ps
+   * - ``make check-views``, typical (run on f6z7's views with
+       ``VIEW_CORNERS=typ`` before the typical view joined the default)
+     - pass, largest judged difference 4.8 ps
    * - ``make check-views-bad``
      - fails on both edited views, as it must
    * - ``make check-kit``
@@ -150,8 +158,8 @@ scratch clone whose ECO stage resumed from f6z4's placed database (the run
 record "ECO trunks over displaced signal metal: runs f6z5 to f6z7"); no
 ``make signoff`` from an empty build folder has rebuilt it yet. Not yet run
 on this release: ``signoff run --release``, which by its help bars any open item and so cannot
-pass while ``signoff/pending`` holds rows, the views' check on the typical
-view, and the flat timing of the block inside the chip.
+pass while ``signoff/pending`` holds rows, and the flat timing of the block
+inside the chip.
 
 Open items
 ----------

@@ -1,6 +1,6 @@
 # Included by flow/checks.mk, after flow/backend.mk.
 
-VIEW_CORNERS = slow fast
+VIEW_CORNERS = slow typ fast
 VIEW_CHECKS = $(BUILD)/reports/views
 
 .PHONY: check-views check-views-bad check-kit check-kit-bad update-views

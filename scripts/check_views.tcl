@@ -8,7 +8,7 @@ lassign $argv corner view flat_paths view_paths
 # A port's slack through the view may differ from the flat one by the linear interpolation between the
 # table's load points (up to 8 ps at the 10 fF load on run f3c) and by the five decimals of the Liberty.
 set tolerance 0.01
-set conditions {slow {1.08 125} fast {1.32 -40}}
+set conditions {slow {1.08 125} typ {1.20 25} fast {1.32 -40}}
 if {![dict exists $conditions $corner]} { error "no conditions known for the corner $corner" }
 set failures 0
 proc fail {message} {

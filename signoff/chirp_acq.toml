@@ -21,6 +21,10 @@ committed = "signoff/views/chirp_acq_slow.lib"
 built = "$results/chirp_acq_slow.lib"
 
 [[rebuilt]]
+committed = "signoff/views/chirp_acq_typ.lib"
+built = "$results/chirp_acq_typ.lib"
+
+[[rebuilt]]
 committed = "signoff/views/chirp_acq_fast.lib"
 built = "$results/chirp_acq_fast.lib"
 

@@ -84,4 +84,4 @@ The project needs the installed tools of the machine, which no package registry 
 | `make signed-picture`, `make signed-views` | the three layout pictures in `doc/`, the committed views in `signoff/views` and the committed clock-trunk report `doc/clock_trunk.rpt`, from the ECO build |
 | `make eco` | the ECO stage on the routed database: the change, the trunk step and eleven routing passes, each saving its database so that make resumes at the pass whose script changed, and the hand-off views of its result, in `build/flow/eco` ("ECO stage on run f6 in five passes: run f6s" and "ECO trunks over displaced signal metal: runs f6z5 to f6z7" in `runs/`) |
 
-The delivered results of run f6z7 lie in `build/flow/eco/results` after `make signoff` or `make eco`: the routed GDS `6_final.gds` (66,841,852 bytes), the netlist `6_final.v` without filler cells (6,869,200 bytes), the parasitics `6_final_slow.spef`, `6_final_typ.spef` and `6_final_fast.spef` (58,713,170, 58,723,995 and 58,750,141 bytes), the abstract `chirp_acq.lef` and the timing views `chirp_acq_slow.lib` and `chirp_acq_fast.lib`, which are also committed in `signoff/views`. The release notes list every deliverable and where it lies.
+The delivered results of run f6z7 lie in `build/flow/eco/results` after `make signoff` or `make eco`: the routed GDS `6_final.gds` (66,841,852 bytes), the netlist `6_final.v` without filler cells (6,869,200 bytes), the parasitics `6_final_slow.spef`, `6_final_typ.spef` and `6_final_fast.spef` (58,713,170, 58,723,995 and 58,750,141 bytes), the abstract `chirp_acq.lef` and the timing views `chirp_acq_slow.lib`, `chirp_acq_typ.lib` and `chirp_acq_fast.lib`, which are also committed in `signoff/views`. The release notes list every deliverable and where it lies.
