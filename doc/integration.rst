@@ -376,7 +376,7 @@ table at 10 fF.
 Open items
 ----------
 
-Sign-off of run f6z7 passes every check, so the block is signed off by sign-off, and every own check passes on it, the clock-trunk report among them. The ECO stage still reroutes more nets than it selects, and
+Sign-off of run f6z7 passes every check, so the block is signed off by sign-off, and every own check passes on it, the clock-trunk report among them. ``make signoff`` from an empty build folder on a fresh clone rebuilt f6z7 byte for byte and read SIGNOFF PASS again (the run record "Clean rebuild of run f6z7: make signoff from an empty build folder"). The ECO stage still reroutes more nets than it selects, and
 mutant survivors stay listed. Each item stands in ``signoff/pending`` with
 its figure and cause. The flow's own extraction attaches the ``clk`` port
 net to the ``pclk`` port buffer's input, where sign-off's extraction and one

@@ -153,10 +153,16 @@ for those stages are those of commit 0a65fc0, stopped as the tidy pass
 began, and the rest resumed at commit 0a65fc0. It rebuilt f6y's netlist,
 DEF, abstract, timing views and SDC byte for byte, and its parasitics and
 GDS but for their dates; its sign-off read SIGNOFF PASS (31 checks) with
-``rebuilt`` equal, and every own check passed. Run f6z7 was built in a
+``rebuilt`` equal, and every own check passed. Run f6z7 was first built in a
 scratch clone whose ECO stage resumed from f6z4's placed database (the run
-record "ECO trunks over displaced signal metal: runs f6z5 to f6z7"); no
-``make signoff`` from an empty build folder has rebuilt it yet. Not yet run
+record "ECO trunks over displaced signal metal: runs f6z5 to f6z7"). An
+uninterrupted ``make signoff`` of commit eb15b8c on a fresh clone then
+rebuilt it from an empty build folder in 274 minutes at eight threads: every
+database of the flow and the ECO stage, the routed database, DEF, netlist,
+SDC, timing views and abstract equal f6z7's byte for byte, the parasitics
+and GDS but for their dates; its sign-off read SIGNOFF PASS (31 checks) and
+every own check passed (the run record "Clean rebuild of run f6z7: make
+signoff from an empty build folder"). Not yet run
 on this release: ``signoff run --release``, which by its help bars any open item and so cannot
 pass while ``signoff/pending`` holds rows, and the flat timing of the block
 inside the chip.

@@ -239,7 +239,9 @@ stays in ``signoff/pending``.
 Not run or not checked
 ----------------------
 
-- No ``make signoff`` from an empty build folder has rebuilt f6z7. The
+- No ``make signoff`` from an empty build folder had rebuilt f6z7 when this
+  record was written; one did later (the record "Clean rebuild of run f6z7:
+  make signoff from an empty build folder"). The
   run's clone began with f6z4's build, whose flow databases are f6's and
   whose placed ECO database this commit's ``flow/eco.tcl`` writes, and each
   pass ran once at eight threads. The stamps of every ECO pass in that build

@@ -51,3 +51,4 @@ f6z4,ECO stage of commit 676c0d3 with the trunks routed in held sessions and the
 f6z5,ECO stage with the trunks routed in held sessions over signal nets held below Metal4 and antenna repair in the mend pass (scratch clone from f6z4's placed database),39977,GDS and whole sign-off with chirp_acq_eco (SIGNOFF FAIL: slack; own macro lead of u_acc2 0.308 ns; 2058 nets rerouted),-0.052,-0.085,0.050,0,0,,ECO trunks over displaced signal metal: runs f6z5 to f6z7
 f6z6,f6z5's stage with the setup pass before the port pass (lead buffers routed as leaves),39977,GDS; sign-off stopped after its timing checks (setup and hold met); own clock-trunk report 5 findings,0.064,0,0.050,0,,,ECO trunks over displaced signal metal: runs f6z5 to f6z7
 f6z7,f6z6 with the lead trunks routed in a held session (scratch clone; the delivered layout),39977,GDS and whole sign-off with chirp_acq_eco (SIGNOFF PASS; recorded; every own check passes; 2078 nets rerouted),0.057,0,0.050,0,0,1964804,ECO trunks over displaced signal metal: runs f6z5 to f6z7
+f6z7r,f6z7 rebuilt by make signoff from an empty build folder on a fresh clone of commit eb15b8c (274 minutes; every database equal to f6z7's byte for byte),39977,GDS and whole sign-off with chirp_acq_eco (SIGNOFF PASS; record within 2%; every own check passes; 2078 nets rerouted),0.057,0,0.050,0,0,1964804,Clean rebuild of run f6z7: make signoff from an empty build folder

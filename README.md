@@ -8,9 +8,9 @@ The specification is `doc/spec.rst` with `doc/interface.rst`; the integration no
 
 ## Status
 
-The delivered layout is run f6z7: the flow of run f6 (commit 05cc914) and the ECO stage of this commit on its routed database, built in a scratch clone from f6z4's placed database ("ECO trunks over displaced signal metal: runs f6z5 to f6z7" in `runs/`). **`signoff run signoff/chirp_acq_eco.toml --record` gives SIGNOFF PASS on f6z7** (30 checks, out folder `build/signoff/chirp_acq_eco_record`, recorded in `runs/signoff.csv`): setup, hold, slew, capacitance and fanout in both modes at the slow, typical and fast corners, DRC, LVS, antennas, IR drop, equivalence, crossings, the frozen logic, ports and pins of f6, the bench on RTL and netlists, coverage and mutants. **Every own check passes on f6z7, the clock-trunk report among them with 0 findings** on 955 trunk and 1,401 leaf nets (f6z6: 5, f6y: 0). The ECO stage reroutes only the trunks that the change alters or that break the trunk rule on the frozen layout (580 of 953), in held sessions where every other net is fixed metal and signal nets are held below Metal4, so that the trunks take straight ways and reach their pins by via stacks; the signal nets that the trunks meet and the altered nets follow in passes of their own. It feeds the macro clock pins for the plan's lead and trims the feeds against the skew on the extracted layout; two tidy passes move the leaf buffers whose registers lie across the keep-out and route the leaves left on Metal4 and Metal5 under obstructions; a mend pass repairs antennas and routes again the signal nets left shorted; a corner pass routes the signal nets too near a trunk's corner; a setup pass adds a buffer ahead of the two macro clock pins that their feeds' masters cannot slow further and sizes the cells of the last setup paths on the extracted layout; and the port trunks are routed last. Sign-off reads 2,078 nets rerouted on f6z7, against 9,262 on f6y, the layout delivered before, whose stage routed every trunk again among nets that the router could move. Release 1.0 is not declared: the stage still reroutes more than the nets that it selects (the router moves the wires of nets that keep their guides in the signal, antenna and diode passes), and mutant survivors stay listed; `signoff/pending` lists each open item with its figure and cause. The RTL and the outline (2,205.63 x 1,470.42 um) are frozen.
+The delivered layout is run f6z7: the flow of run f6 (commit 05cc914) and the ECO stage of this commit on its routed database, first built in a scratch clone from f6z4's placed database ("ECO trunks over displaced signal metal: runs f6z5 to f6z7" in `runs/`) and rebuilt byte for byte by `make signoff` from an empty build folder. **`signoff run signoff/chirp_acq_eco.toml --record` gives SIGNOFF PASS on f6z7** (30 checks, out folder `build/signoff/chirp_acq_eco_record`, recorded in `runs/signoff.csv`): setup, hold, slew, capacitance and fanout in both modes at the slow, typical and fast corners, DRC, LVS, antennas, IR drop, equivalence, crossings, the frozen logic, ports and pins of f6, the bench on RTL and netlists, coverage and mutants. **Every own check passes on f6z7, the clock-trunk report among them with 0 findings** on 955 trunk and 1,401 leaf nets (f6z6: 5, f6y: 0). The ECO stage reroutes only the trunks that the change alters or that break the trunk rule on the frozen layout (580 of 953), in held sessions where every other net is fixed metal and signal nets are held below Metal4, so that the trunks take straight ways and reach their pins by via stacks; the signal nets that the trunks meet and the altered nets follow in passes of their own. It feeds the macro clock pins for the plan's lead and trims the feeds against the skew on the extracted layout; two tidy passes move the leaf buffers whose registers lie across the keep-out and route the leaves left on Metal4 and Metal5 under obstructions; a mend pass repairs antennas and routes again the signal nets left shorted; a corner pass routes the signal nets too near a trunk's corner; a setup pass adds a buffer ahead of the two macro clock pins that their feeds' masters cannot slow further and sizes the cells of the last setup paths on the extracted layout; and the port trunks are routed last. Sign-off reads 2,078 nets rerouted on f6z7, against 9,262 on f6y, the layout delivered before, whose stage routed every trunk again among nets that the router could move. Release 1.0 is not declared: the stage still reroutes more than the nets that it selects (the router moves the wires of nets that keep their guides in the signal, antenna and diode passes), and mutant survivors stay listed; `signoff/pending` lists each open item with its figure and cause. The RTL and the outline (2,205.63 x 1,470.42 um) are frozen.
 
-f6z7 was built in a scratch clone whose build held f6z4's flow and ECO databases: its ECO stage resumed from f6z4's placed database, which this commit's `flow/eco.tcl` writes, at the trunk step (06:50 to 09:02 for f6z5, the stage without the setup pass), and then from the corner pass's database for the setup pass and the port pass (10:36 to 11:07), at eight threads beside other runs. No clean clone has rebuilt f6z7 from an empty build folder; a second run of its setup pass, port pass and views from the same corner-pass database rebuilt its routed database, DEF, netlist, SDC, abstract and timing views byte for byte. f6y, the layout delivered before, was rebuilt that way: its clean clone was laid at commit 9173e75; its `make final` rebuilt f6's flow byte for byte, and its `make eco` after later commits resumed the ECO stage from the pass whose script had changed: f6t's stage from an empty build folder at commit 57544f3, then f6u's, f6w's and f6y's from the tidy passes or later. An uninterrupted `make signoff` of f6s (commit 9d1d70f) on a fresh clone took 183 minutes at eight threads and rebuilt f6s's routed ECO database, netlist, DEF and abstract byte for byte; one of commit 57544f3 (f6t's stage) on another fresh clone took 205 minutes, and its sign-off read SIGNOFF PASS. `make signoff` on a fresh clone rebuilt f6y from an empty build folder in two parts: the flow and the ECO stage up to the diode pass at commit e528db4, whose scripts for those stages are those of commit 0a65fc0 (13:50 to 16:27, stopped as the tidy pass began; its diode-pass database equal to f6y's byte for byte), then resumed at commit 0a65fc0 from the tidy passes (16:29 to 18:13), at eight threads beside other runs. It rebuilt f6y's netlist, DEF, abstract, timing views and SDC byte for byte, and its parasitics and GDS but for their dates; its sign-off read SIGNOFF PASS (31 checks, the record within its tolerance, `rebuilt` equal to the committed views and report), and every own check passed (exit 0). Run f6y2, the stage of commit ef4ef56 (its tidy passes sort nets by name), resumed from f6y's diode-pass database, rebuilt f6y's DEF, netlist, SDC, abstract and views byte for byte, and its sign-off read SIGNOFF PASS (31 checks; record "ECO stage that keeps the frozen trunks: trials f6z1 and f6z2"). Run f6y3 repeated it in a later session at commit 85e38ea, and every database that it wrote from the tidy pass on equals f6y2's byte for byte.
+**`make signoff` on a fresh clone of commit eb15b8c rebuilt f6z7 from an empty build folder in one uninterrupted run of 274 minutes at eight threads and read SIGNOFF PASS** (31 checks; `lock` not applicable in that clone, which lies outside the project's workspace), every own check passing (exit 0): every database of the flow and of the ECO stage, the routed database, DEF, netlist, SDC, timing views and abstract equal f6z7's byte for byte, the parasitics and the GDS but for their dates (record "Clean rebuild of run f6z7: make signoff from an empty build folder" in `runs/`). f6z7 itself was first built in a scratch clone whose ECO stage resumed from f6z4's placed database. The commits after eb15b8c change no script of the flow or the ECO stage; their sign-off of f6z7's build (`--record`, commit 9d95fc6) read SIGNOFF PASS with `lock` passing. Earlier layouts were rebuilt in parts. f6y, the layout delivered before: its clean clone was laid at commit 9173e75; its `make final` rebuilt f6's flow byte for byte, and its `make eco` after later commits resumed the ECO stage from the pass whose script had changed: f6t's stage from an empty build folder at commit 57544f3, then f6u's, f6w's and f6y's from the tidy passes or later. An uninterrupted `make signoff` of f6s (commit 9d1d70f) on a fresh clone took 183 minutes at eight threads and rebuilt f6s's routed ECO database, netlist, DEF and abstract byte for byte; one of commit 57544f3 (f6t's stage) on another fresh clone took 205 minutes, and its sign-off read SIGNOFF PASS. `make signoff` on a fresh clone rebuilt f6y from an empty build folder in two parts: the flow and the ECO stage up to the diode pass at commit e528db4, whose scripts for those stages are those of commit 0a65fc0 (13:50 to 16:27, stopped as the tidy pass began; its diode-pass database equal to f6y's byte for byte), then resumed at commit 0a65fc0 from the tidy passes (16:29 to 18:13), at eight threads beside other runs. It rebuilt f6y's netlist, DEF, abstract, timing views and SDC byte for byte, and its parasitics and GDS but for their dates; its sign-off read SIGNOFF PASS (31 checks, the record within its tolerance, `rebuilt` equal to the committed views and report), and every own check passed (exit 0). Run f6y2, the stage of commit ef4ef56 (its tidy passes sort nets by name), resumed from f6y's diode-pass database, rebuilt f6y's DEF, netlist, SDC, abstract and views byte for byte, and its sign-off read SIGNOFF PASS (31 checks; record "ECO stage that keeps the frozen trunks: trials f6z1 and f6z2"). Run f6y3 repeated it in a later session at commit 85e38ea, and every database that it wrote from the tidy pass on equals f6y2's byte for byte.
 
 | area | state |
 |---|---|
