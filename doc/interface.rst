@@ -168,8 +168,10 @@ and ``smp_ready`` are both 1. The source may change or withdraw an offer at
 any time. ``smp_ready`` is 0 while ``rst_n`` is asserted, until the first set
 of settings has arrived after ``rst_n``, and while both raw buffers hold
 complete blocks. While the other raw buffer holds a complete block,
-``smp_ready`` may also be 0 for single cycles as the filling block nears its
-length. While the engine is disabled (``CONTROL.enable`` at 0) it
+``smp_ready`` is also 0 in single cycles, each after a cycle at 1, once the
+filling block holds N - 1 samples and until the cycle after its N-th sample.
+``smp_ready`` rises within about 100 ns after ``rst_n`` ends, or after the
+later of the two resets ends when both were asserted. While the engine is disabled (``CONTROL.enable`` at 0) it
 takes samples and discards their blocks. Block boundaries and the rules for
 a complete block are given in the specification (Data path, Blocks).
 
@@ -268,12 +270,13 @@ write of a value outside a field's range stores the nearest value in range.
    * - 0x028
      - ``STAT_ELAPSED``
      - RO
-     - [31:0] clk cycles since ``rst_n`` ended
+     - [31:0] clk edges after the second one at which ``rst_n`` is high
      - 0
    * - 0x02C
      - ``STAT_BUSY``
      - RO
-     - [31:0] clk cycles in which the sequencer processed a block
+     - [31:0] clk cycles from the take of a block to the end of its
+       down-chirp spectrum, waits for queue room included
      - 0
    * - 0x030
      - ``STAT_SPECTRUM``
@@ -284,7 +287,9 @@ write of a value outside a field's range stores the nearest value in range.
    * - 0x034
      - ``STAT_BLOCKS``
      - RO
-     - [15:0] complete blocks, [31:16] discarded blocks, both wrapping
+     - [15:0] complete blocks, [31:16] discarded blocks, both wrapping,
+       each counted two clk cycles after the block's last sample is
+       transferred
      - 0
    * - 0x038
      - ``STAT_REPORTS``
@@ -304,8 +309,7 @@ stays 1. The report latency is counted as the specification gives it
 (Processing order and cycle budget) for the first ``K`` reports of a
 spectrum, and only for a report before which ``rpt_ready`` was 1 in every
 cycle from the last bin of its spectrum. A report of an earlier spectrum
-that is still queued is not counted. ``STAT_BUSY`` counts the cycles in
-which the sequencer is not idle. The statistics counters are cleared by
+that is still queued is not counted. The statistics counters are cleared by
 ``rst_n``. The pclk copies read 0 after ``presetn`` until the next
 snapshot.
 
@@ -317,7 +321,8 @@ write to ``CONTROL`` to ``POWER_SHIFT`` marks the set as changed, and the
 whole set is sent to the clk domain when its handshake is idle. The set is
 also sent whenever the clk domain reports that it holds no settings, which is
 the case after ``rst_n`` and until the first set arrives. ``STATUS[0]`` is 1
-from a write until the transfer that carries it has completed. Settings reach
+from a write until the transfer that carries it has completed. The re-send
+after ``rst_n`` does not set ``STATUS[0]``. Settings reach
 the clk domain within about 200 ns of the write that changed them.
 
 The clk domain applies a set as follows. ``SPREAD`` is taken at the first
@@ -379,7 +384,8 @@ Resets
        ``rpt_valid`` are 0. The first sample transferred after the settings
        arrive starts a new block, so the rest of a block that was arriving
        is discarded with its ``smp_last``. Registers keep their values, and
-       ``STATUS[2]`` falls until the settings have been sent again.
+       ``STATUS[2]`` reads 0 from two pclk cycles after ``rst_n`` falls
+       until two pclk cycles after the re-sent set has arrived.
    * - ``presetn`` alone
      - every register returns to its reset value, and that set is sent to
        the clk domain, so the engine is disabled. A transfer in flight either
@@ -391,6 +397,9 @@ Resets
    * - ``presetn`` during a settings transfer
      - the clk domain receives either the earlier set whole or none of it,
        then the reset set
+   * - ``rst_n`` during a snapshot
+     - the snapshot completes, with the counters of one clk edge before the
+       reset or after it
    * - access in the first ``pclk`` cycle after ``presetn`` ends
      - completes with the normal outcome, at most three cycles after its
        first access phase

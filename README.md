@@ -42,7 +42,7 @@ Every figure below is from run f6z7 unless named otherwise: f6's flow and this c
 | keep-out among the hottest logic | ring at least as dense as the rest | 1.793 times denser (77th percentile of same-size tiles) | `make keepout-power` on the sign-off power table |
 | longest spectrum | 3,600 cycles | 3,421 | function, `bench_spectrum_cycles` |
 | engine load, 8 channels at SF9 | < 50% | 45.58% | function, `bench_load_pct` |
-| report latency | 19 cycles | 18 at K = 8 (case crowd), 12 at K = 4 | function, `make bench-k8` and `bench_report_latency_cycles` |
+| report latency | 19 cycles | 18 at K = 8 (cases collide, crowd and paused), 14 at K = 4 (cases collide, crowd, detect_sf9, paused and wrap; the workload's figure `bench_report_latency_cycles` is 12) | `STAT_SPECTRUM[23:16]` in the bench's runs at K = 4 (function) and at K = 8 (`make bench-k8`) |
 | line and branch coverage | 90% | 99.8%, 98.2% | sign-off |
 | mutants caught | 85% and 70% | 90%, 85% | sign-off |
 | outline | 1.5 : 1 | 2,205.63 x 1,470.42 um, frozen | sign-off `goals` |
