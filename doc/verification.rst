@@ -531,9 +531,9 @@ does with blocks, so a set that lands briefly before it is replaced is not
 seen. This applies to "the earlier set whole or none of it" after
 ``presetn``. ``WINDOW``, ``GUARD``, ``THRESHOLD``, ``POWER_SHIFT`` and
 ``SYMBOLS`` are seen only through the reports of the model's cases. The fall
-of ``STATUS[2]`` after ``rst_n`` is not checked. The time at which ``smp_ready`` rises after
-``rst_n`` is checked only against the four-cycle bound above, not against
-the arrival of the settings. ``scan_out`` is not checked, because the
+of ``STATUS[2]`` after ``rst_n`` is not checked. The time at which
+``smp_ready`` rises after ``rst_n`` is checked only against the four-cycle
+bound above, not against the arrival of the settings. ``scan_out`` is not checked, because the
 netlists drive it from the scan chains.
 
 Some faults of the design cannot be seen at the ports. The mutant check of
