@@ -40,7 +40,26 @@ $(eval $(call stamp_rule,detail_place,flow/detail_place.tcl))
 
 COMMON = $(STAMPS)/common.sum $(KIT)/kit.done
 
-.PHONY: all kit synth floorplan place timing check-floorplan test-check-floorplan early ci picture clean-flow \
+# sources of the functional ECO: the frozen RTL and constraints with the patches in eco/ applied to a copy,
+# and a design file that names the copy
+FECO_SOURCES = build/feco_src
+FECO_PATCHES = eco/hold_gate_reset.patch
+
+$(eval $(call stamp_rule,feco_sources,$(RTL) $(SDC) design.json $(FECO_PATCHES)))
+
+$(FECO_SOURCES)/design.json: $(STAMPS)/feco_sources.sum
+	rm -rf $(FECO_SOURCES)
+	mkdir -p $(FECO_SOURCES)
+	cp -r rtl constraints $(FECO_SOURCES)/
+	for patch in $(FECO_PATCHES); do patch -s -p1 -d $(FECO_SOURCES) < $$patch || exit 1; done
+	python3 -c 'import json, sys; root = sys.argv[1]; design = json.load(open("design.json")); \
+		design["files"] = [root + "/" + name for name in design["files"]]; \
+		design["flow"]["sdc"] = [root + "/" + name for name in design["flow"]["sdc"]]; \
+		json.dump(design, open(root + "/design.json", "w"), indent=2)' $(FECO_SOURCES)
+
+feco-sources: $(FECO_SOURCES)/design.json
+
+.PHONY: all kit feco-sources synth floorplan place timing check-floorplan test-check-floorplan early ci picture clean-flow \
 	function bench-k8 bench-bad pairing-proof pairing-proof-bad model-test cases cases-check signoff signed-picture \
 	signed-views
 
@@ -103,8 +122,8 @@ early: $(RESULTS)/3_3_detail_place.odb
 # report latency
 BENCH_K8 = build/bench/k8
 
-function:
-	signoff run signoff/chirp_acq.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
+function: $(FECO_SOURCES)/design.json
+	signoff run signoff/chirp_acq_feco.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 	$(MAKE) --no-print-directory bench-k8
 
 bench-k8:
@@ -150,18 +169,32 @@ survivor-proof-loading_held: survivor-proof-load_apart
 survivor-proofs-bad:
 	tests/formal/survivor_proofs_bad.sh $(SURVIVORS)_bad
 
-# proof that each statistics snapshot was loaded after its own request, on the register file alone with both
-# clocks free, and the cover that reaches a second completed snapshot at the clocks' ratio
+# proof that each statistics snapshot was loaded after its own request, on the ECO's register file alone with
+# both clocks free, and the cover that reaches a second completed snapshot at the clocks' ratio
 SNAPSHOT_PROOF = build/formal/snapshot
 
 .PHONY: snapshot-proof snapshot-proof-bad
 
-snapshot-proof:
-	python3 tests/formal/snapshot_model.py $(SNAPSHOT_PROOF)
+snapshot-proof: $(FECO_SOURCES)/design.json
+	python3 tests/formal/snapshot_model.py $(SNAPSHOT_PROOF) $(FECO_SOURCES)
 	cd $(SNAPSHOT_PROOF) && sby -f snapshot.sby fresh fresh_ratio reach
 
 snapshot-proof-bad:
 	tests/formal/snapshot_proof_bad.sh $(SNAPSHOT_PROOF)_bad
+
+# proofs on the ECO's register file that the settings holding register stays put while the clk side can
+# capture it, and the snapshot holding register while the pclk side can copy it, with either reset at any
+# time at the clocks' periods. The bad run takes the frozen register file.
+CROSSING_PROOF = build/formal/crossing
+
+.PHONY: crossing-proof crossing-proof-bad
+
+crossing-proof: $(FECO_SOURCES)/design.json
+	python3 tests/formal/crossing_model.py $(CROSSING_PROOF) $(FECO_SOURCES)
+	cd $(CROSSING_PROOF) && sby -j 4 -f crossing.sby settings_ratio snapshot_ratio fresh reach settings_exact snapshot_exact
+
+crossing-proof-bad:
+	tests/formal/crossing_proof_bad.sh $(CROSSING_PROOF)_bad
 
 # reference model self-test
 model-test:
@@ -178,7 +211,7 @@ cases:
 	python3 model/make_cases.py --candidates $(CANDIDATES) --out tests/cases
 
 ci: function model-test place check-floorplan test-check-floorplan early xcheck xcheck-bad scan-shift scan-shift-bad \
-	check-kit check-kit-bad snapshot-proof snapshot-proof-bad
+	check-kit check-kit-bad snapshot-proof snapshot-proof-bad crossing-proof crossing-proof-bad
 	@echo "ci: $(words $^) passed, 0 failed"
 
 # layout pictures of the routed block for the documents: the routed view, the placement with the macros
@@ -199,31 +232,31 @@ clean-flow:
 include flow/backend.mk
 include flow/checks.mk
 
-# whole flow to GDS, the ECO stage on the routed database, hand-off views of its result, the sign-off
-# command and the project's own checks on it
-# Every check runs, and the target fails if any one did. The floorplan and reset checks read the flow's
-# own build, everything after routing reads the ECO build.
-SIGNOFF_OUT = build/signoff/chirp_acq_eco
-ECO_MAKE = $(MAKE) -k --no-print-directory BUILD=$(ECO_BUILD) -o $(ECO_RESULTS)/5_2_detail_route.odb -o $(KIT)/kit.done
+# whole flow to GDS, the ECO stage and the functional ECO on the routed database, hand-off views of its
+# result, the sign-off command and the project's own checks on it
+# Every check runs, and the target fails if any one did. The floorplan check reads the flow's own build, the
+# reset check the patched sources, and everything after routing the functional ECO's build.
+SIGNOFF_OUT = build/signoff/chirp_acq_feco
+FECO_MAKE = $(MAKE) -k --no-print-directory BUILD=$(FECO_BUILD) -o $(FECO_RESULTS)/5_2_detail_route.odb -o $(KIT)/kit.done
 
-signoff: eco
+signoff: feco
 	status=0; \
 	$(MAKE) -k --no-print-directory check-floorplan xcheck xcheck-bad || status=1; \
-	$(ECO_MAKE) check-clocks test-clock-checks || status=1; \
-	$(ECO_MAKE) check-lef check-lef-bad check-views check-views-bad check-kit check-kit-bad || status=1; \
-	$(ECO_MAKE) scan-shift scan-shift-bad SCAN_DB=$(ECO_RESULTS)/6_final.odb SCAN_CHAINS=$(BUILD)/reports/scan_chains.txt \
+	$(FECO_MAKE) check-clocks test-clock-checks || status=1; \
+	$(FECO_MAKE) check-lef check-lef-bad check-views check-views-bad check-kit check-kit-bad || status=1; \
+	$(FECO_MAKE) scan-shift scan-shift-bad SCAN_DB=$(FECO_RESULTS)/6_final.odb SCAN_CHAINS=$(BUILD)/reports/scan_chains.txt \
 		|| status=1; \
-	signoff run signoff/chirp_acq_eco.toml -D results=$(ECO_RESULTS) --out $(SIGNOFF_OUT) || status=1; \
-	$(ECO_MAKE) keepout-power keepout-power-bad KEEPOUT_POWER=$(SIGNOFF_OUT)/power/instances.tsv || status=1; \
+	signoff run signoff/chirp_acq_feco.toml -D results=$(FECO_RESULTS) --out $(SIGNOFF_OUT) || status=1; \
+	$(FECO_MAKE) keepout-power keepout-power-bad KEEPOUT_POWER=$(SIGNOFF_OUT)/power/instances.tsv || status=1; \
 	exit $$status
 
 # the pictures and the committed views, from the layout that sign-off judges
-signed-picture: eco
-	$(ECO_MAKE) picture
+signed-picture: feco
+	$(FECO_MAKE) picture
 
-signed-views: eco
-	$(ECO_MAKE) update-views lef-view
-	rm -f $(ECO_BUILD)/reports/clock_trunk.rpt
-	-$(ECO_MAKE) clock-trunk
-	test -s $(ECO_BUILD)/reports/clock_trunk.rpt
-	cp $(ECO_BUILD)/reports/clock_trunk.rpt doc/clock_trunk.rpt
+signed-views: feco
+	$(FECO_MAKE) update-views lef-view
+	rm -f $(FECO_BUILD)/reports/clock_trunk.rpt
+	-$(FECO_MAKE) clock-trunk
+	test -s $(FECO_BUILD)/reports/clock_trunk.rpt
+	cp $(FECO_BUILD)/reports/clock_trunk.rpt doc/clock_trunk.rpt

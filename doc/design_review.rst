@@ -75,13 +75,17 @@ flow stages.
      - The die is sized at exactly 1.5 to 1 and the margins follow from it.
      - floorplan check in CI
    * - R8
-     - ``presetn`` 10 ns after the request rose cleared the holding
-       register before the clk side captured it, so the clk domain got 0 or
-       went metastable.
+     - ``presetn`` 10 ns after the request rose changed the holding
+       register before the clk side captured it, so the clk domain got a
+       mixed set or went metastable. Both a reset of the holding register
+       and a load of the reset set while ``presetn`` holds the handshake
+       idle do this.
      - medium
      - Only request and acknowledge flops are reset. The holding register
-       has no reset and is loaded only while the handshake is idle.
-     - ``reset_apb`` (reset in each cycle of a settings transfer)
+       has no reset, is loaded only while the handshake is idle, and its
+       clock gate stays closed while ``presetn`` is asserted.
+     - ``reset_apb`` (reset in each cycle of a settings transfer), the
+       crossing proof
    * - R9
      - A setup phase in the first cycle after ``presetn`` fell inside the
        synchronizer's reset, so the slave saw only the access phase and

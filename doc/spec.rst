@@ -311,8 +311,12 @@ one domain leaves the other domain running.
 Two crossings join the domains, and both use a four-phase request and
 acknowledge handshake with two-stage synchronizers (``acq_sync``). Only the
 request and acknowledge flops are reset. The holding registers have no
-reset, and a holding register is loaded only while its handshake is idle, so
-a transfer lands whole or not at all.
+reset, and a holding register is loaded only while its handshake is idle.
+The settings holding register is also held while ``presetn`` is asserted,
+because the reset makes its handshake idle at once while a request that has
+reached the clk domain's synchronizer can still be captured. A transfer
+therefore lands whole or not at all, with a reset of either domain or
+without one, at the clock frequencies and minimum reset lengths given here.
 
 - The configuration crossing carries every setting from the pclk registers,
   which are the master copy, to the clk domain. A transfer starts whenever
@@ -326,7 +330,9 @@ a transfer lands whole or not at all.
 
 Each domain's minimum reset length is four cycles of its own clock
 (35 ns for ``rst_n``, 80 ns for ``presetn``). That covers the two
-synchronizer stages and the output flops of every port.
+synchronizer stages and the output flops of every port, and the capture of a
+settings request that ``presetn`` meets in the clk domain's synchronizer,
+which ends within three clk cycles.
 
 Design hierarchy
 ----------------
@@ -1007,8 +1013,8 @@ and has its hold check removed by ``set_false_path -hold``.
      - change only while the clocks are stopped or shifting
    * - ``u_regs.settings_hold`` to ``u_regs.config_*``
      - 8.6956 ns
-     - loaded only while the handshake is idle, captured two synchronizer
-       stages after the request
+     - loaded only while the handshake is idle and ``presetn`` is released,
+       captured two synchronizer stages after the request
    * - ``u_regs.snapshot_hold`` to ``u_regs.copy_*``
      - 8.6956 ns
      - loaded only while the handshake is idle, copied two synchronizer

@@ -484,7 +484,8 @@ the interface specification (Concurrent events, Resets).
    * - R3 report queue under back-pressure
      - ``backpressure`` (spectra of 16 reports in case ``crowd``)
    * - R8 ``presetn`` during a settings transfer
-     - ``reset_apb`` (48 points), ``reset_clk`` (48 points with ``rst_n``)
+     - ``reset_apb`` (48 points), ``reset_clk`` (48 points with ``rst_n``),
+       and the crossing proof (``make crossing-proof``)
    * - R9 access in the first cycle after ``presetn``
      - ``apb``, ``reset_apb``, ``reset_random``
    * - R10 state after reset independent of SRAM contents
@@ -529,7 +530,7 @@ Limits of the bench
 The bench sees the settings of the clk domain only through what the engine
 does with blocks, so a set that lands briefly before it is replaced is not
 seen. This applies to "the earlier set whole or none of it" after
-``presetn``. ``WINDOW``, ``GUARD``, ``THRESHOLD``, ``POWER_SHIFT`` and
+``presetn``, which the crossing proof covers instead. ``WINDOW``, ``GUARD``, ``THRESHOLD``, ``POWER_SHIFT`` and
 ``SYMBOLS`` are seen only through the reports of the model's cases. The fall
 of ``STATUS[2]`` after ``rst_n`` is not checked. The time at which
 ``smp_ready`` rises after ``rst_n`` is checked only against the four-cycle
@@ -782,7 +783,8 @@ survivor-proofs-bad`` on this revision, 23 min 57 s in all.
 
 The statistics crossing has a proof of its own. ``make snapshot-proof``
 (``tests/formal/snapshot.sby``, with the copy written by
-``tests/formal/snapshot_model.py``) takes the register file alone as the top,
+``tests/formal/snapshot_model.py``) takes the register file of the functional
+ECO (the patched copy that ``make feco-sources`` writes) alone as the top,
 with every input free, both resets low in the first step and high from then
 on, ``scan_en`` at 0, and each clock gate written as an enable on the clock
 that it gates. Both clocks are free inputs in SymbiYosys's multiclock mode, so
@@ -812,3 +814,192 @@ sampled high, and the copy takes a holding register loaded one clk edge
 before the write. Both targets run in ``make ci``. The sign-off's mutant
 check reads only the bench, so it still counts survivor 28.
 
+Holding registers and resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A holding register must keep its value while the other domain can still take
+it, or that domain receives a mixed set. ``make crossing-proof``
+(``tests/formal/crossing.sby``) checks this on the register file of the
+functional ECO, whose settings holding register is not loaded while
+``presetn`` is asserted (``eco/hold_gate_reset.patch``). The copy
+(``tests/formal/crossing_model.py``) is written as for the snapshot proof, and
+every ``acq_sync`` in it also brings its first stage out on a port, because
+the properties read that stage and Yosys does not resolve hierarchical names.
+
+Both resets are low in the first step and ``scan_en`` is 0. After that either
+reset can fall in any step, alone or with the other, and can rise once a given
+number of rising edges of its own clock have passed in reset, counted at the
+register file. The block gives six there, because the minimum length of the
+specification (section Clocks, modes and resets) is four cycles at the port
+and ``acq_reset_sync`` releases the reset two edges later. Tasks with four
+edges allow shorter resets than the block gives. With ``test_mode`` at 1 the
+synchronizers are bypassed, and no task covers that case. The clocks are set
+in one of three ways:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clocks
+     - assumption
+   * - free
+     - any order of clk and pclk edges
+   * - ratio
+     - two or three clk edges strictly between consecutive pclk edges, as in
+       the snapshot proof. A clk edge in the same step as a pclk edge is not
+       counted, so one pclk period can span four clk periods, which 115 MHz
+       against 50 MHz never gives.
+   * - periods
+     - clk has a period of 20 time units and pclk one of 46 (8.6956 ns
+       against 20 ns at 0.435 ns a unit), and both phases are free. Periods
+       of 10 and 23 units give the same ratio, and the finer grid adds the
+       phases between their whole units, at which no clk edge meets a pclk
+       edge. Between edges only the resets can change, so the model steps
+       from each edge to the unit just before the next edge and then onto
+       that edge. The ratio and the phase stay fixed through a trace.
+
+The properties are in ``tests/formal/crossing_properties.vh``. Each one
+compares the holding register with its value in the step before, whenever the
+condition holds in either of the two steps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - property
+     - holding register
+     - condition
+   * - ``settings_stable``
+     - ``settings_hold``
+     - either stage of ``u_settings_request_sync`` holds the request, or
+       ``settings_capture`` is 1
+   * - ``snapshot_stable``
+     - ``snapshot_hold``
+     - the first stage of ``u_snapshot_acknowledge_sync`` holds the
+       acknowledge, or ``snapshot_done`` is 1
+
+The pclk domain copies ``snapshot_hold`` at an edge with ``snapshot_done``
+and ``presetn`` at 1. An acknowledge in the first stage can still end in a
+copy, because ``snapshot_request`` can rise at the edge that moves it to the
+second stage. An acknowledge left in the second stage after the request has
+fallen cannot, because the request rises again only once the second stage
+is clear. The register keeps its value in that state as well. Tasks
+``snapshot_ratio`` and ``fresh`` also pass, on both register files, with the
+second stage added to the condition.
+
+The tasks below use ``abc pdr``, except ``reach``, which uses ``smtbmc
+yices`` in cover mode to a depth of 80. The times are those of the runs made
+for this revision while a layout was being built on the same machine, and a
+range gives two runs. The step at which a task fails changes from run to run,
+because ``abc pdr`` does not return the same trace every time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - task
+     - property
+     - clocks
+     - resets after the first step
+     - ECO's register file
+     - frozen register file
+   * - ``settings_ratio``
+     - ``settings_stable``
+     - ratio
+     - both, four edges
+     - proved in 2 s
+     - fails at step 48 or 49 in 3 to 4 s
+   * - ``snapshot_ratio``
+     - ``snapshot_stable``
+     - ratio
+     - ``presetn`` only, four edges
+     - proved in 16 to 17 s
+     - proved in 17 s
+   * - ``snapshot_ratio_rst_n``
+     - ``snapshot_stable``
+     - ratio
+     - both, four edges
+     - fails at step 58 in 14 s
+     - fails at step 51 in 15 s
+   * - ``fresh``
+     - both
+     - free
+     - none
+     - proved in 28 to 37 s
+     - proved in 31 s
+   * - ``reach``
+     - cover of a ``presetn`` in mid-transfer on each crossing, followed
+       by a capture or a completed snapshot
+     - ratio
+     - ``presetn`` only, four edges
+     - both reached, at steps 39 and 62, in 6 s
+     - both reached, at steps 39 and 62, in 6 s
+   * - ``settings_exact``
+     - ``settings_stable``
+     - periods
+     - both, six edges
+     - proved in 5 to 9 s
+     - fails at step 82 or 90 in 15 to 18 s
+   * - ``snapshot_exact``
+     - ``snapshot_stable``
+     - periods
+     - both, six edges
+     - proved in 2 min 16 s to 2 min 46 s
+     - proved in 2 min 29 s
+   * - ``snapshot_exact_five_edges``
+     - ``snapshot_stable``
+     - periods
+     - both, five edges
+     - proved in 1 min 55 s to 2 min 20 s
+     - not run
+   * - ``snapshot_exact_four_edges``
+     - ``snapshot_stable``
+     - periods
+     - both, four edges
+     - fails at step 111 or 126 in 71 to 95 s
+     - not run
+
+``make crossing-proof`` runs ``settings_ratio``, ``snapshot_ratio``,
+``fresh``, ``reach``, ``settings_exact`` and ``snapshot_exact`` side by side
+on at most four processes, and took 2 min 47 s. Of these,
+``settings_exact`` and ``snapshot_exact`` model the block as it is, with both
+resets free. ``snapshot_ratio_rst_n`` and the two tasks with shorter resets
+are not in the target.
+
+With free clocks neither property holds once a reset can come after the
+first step, on either register file. A reset is then counted only in edges of
+its own clock, and all four edges can pass before the other clock rises once,
+so the other domain's synchronizer still holds the request or acknowledge
+when the handshake starts again. Task ``fresh`` therefore covers only the
+reset at the start.
+
+``snapshot_ratio_rst_n`` fails because the ratio assumption is looser than
+the clocks. In its trace of 58 steps on the ECO's register file the clk domain
+acknowledges a snapshot at step 44, and ``rst_n`` falls at step 46, at a clk
+edge that is also the pclk edge that takes the acknowledge into the first
+stage. After four clk edges in reset the clk domain still sees the request,
+captures again, and loads ``snapshot_hold`` at step 58, four steps after
+``snapshot_done`` rose. The pclk edges of steps 46 and 54 each meet a clk
+edge, and three more clk edges lie between them, so that pclk period spans
+four clk periods (34.8 ns at 115 MHz). ``snapshot_exact`` proves the same
+property with both resets free at the clocks' periods, so the block is
+covered.
+
+The proof of ``snapshot_stable`` with ``rst_n`` free needs the release
+edges of ``acq_reset_sync``. At the periods it holds with five or six edges
+in reset at the register file and fails with four, which a reset of two clk
+cycles at the port would give. The minimum of four cycles therefore leaves
+one clk cycle of margin. In the trace of 126 steps the clk domain
+acknowledges a snapshot, and ``rst_n`` falls at the pclk edge that takes the
+acknowledge into the first stage. The reset ends after four clk edges, while
+the request is still high, and the clk domain captures a second time for the
+same request. That stale acknowledge reaches the second stage at the pclk
+edge at which the next request rises, so ``snapshot_done`` is 1 at once, and
+the capture for the new request loads ``snapshot_hold`` 0.87 ns before the
+pclk edge that copies it.
+
+``make crossing-proof-bad`` (``tests/formal/crossing_proof_bad.sh``) runs
+``settings_ratio`` and ``settings_exact`` on the frozen register file, where
+both must fail with a counterexample on ``settings_stable``. It took 24 s. In
+each trace the pclk domain raises a settings request, and ``presetn`` falls
+while a stage of the clk domain's synchronizer holds it. The reset clears the
+request and makes the handshake idle, so the hold gate is open at the next
+pclk edge, and ``settings_hold`` loads the reset set before the clk domain
+has captured it. Both targets run in ``make ci``.

@@ -9,9 +9,9 @@ KEEPOUT_POWER ?= build/signoff/chirp_acq/power/instances.tsv
 .PHONY: xcheck xcheck-bad scan-shift scan-shift-bad keepout-power keepout-power-bad check-lef check-lef-bad \
 	lef-view pin-table
 
-# four-state reset simulation of the RTL, and of a copy with one reset taken out
-xcheck:
-	scripts/xcheck.sh $(CHECKS)/xcheck
+# four-state reset simulation of the RTL with the ECO's patches, and of a copy with one reset taken out
+xcheck: $(FECO_SOURCES)/design.json
+	scripts/xcheck.sh $(CHECKS)/xcheck $(FECO_SOURCES)
 
 xcheck-bad:
 	tests/xcheck/xcheck_bad.sh $(CHECKS)/xcheck_bad
