@@ -15,6 +15,7 @@ $(eval $(call stamp_rule,eco_tidy,flow/eco_tidy.tcl flow/eco_guides.tcl scripts/
 $(eval $(call stamp_rule,eco_mend,flow/eco_mend.tcl flow/eco_guides.tcl scripts/geometry.tcl))
 $(eval $(call stamp_rule,eco_corner,flow/eco_corner.tcl flow/eco_guides.tcl scripts/geometry.tcl))
 $(eval $(call stamp_rule,eco_port,flow/eco_port.tcl flow/eco_guides.tcl))
+$(eval $(call stamp_rule,feco,flow/feco.tcl flow/eco_guides.tcl))
 $(eval $(call stamp_rule,eco_setup,flow/eco_setup.tcl flow/eco_guides.tcl flow/eco_held.tcl flow/eco_wires.tcl scripts/geometry.tcl))
 BACKEND = $(STAMPS)/backend.sum $(COMMON)
 SRAMS = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')
@@ -22,7 +23,7 @@ SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 ECO_BUILD = $(BUILD)/eco
 ECO_RESULTS = $(ECO_BUILD)/results
 
-.PHONY: cts global-route route final lef views gds handoff eco \
+.PHONY: cts global-route route final lef views gds handoff eco feco \
 	check-clocks clock-skew clock-slew clock-trunk clock-trunk-jog test-clock-checks \
 	port-registers port-registers-bad macro-lead
 
@@ -152,6 +153,36 @@ eco: $(ECO_RESULTS)/5_2_detail_route.odb
 	if [ -e $(ECO_RESULTS)/6_final.odb ] && [ $(ECO_RESULTS)/6_final.odb -ot $< ]; then \
 		rm -f $(ECO_RESULTS)/6_final* $(ECO_RESULTS)/chirp_acq*; fi
 	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) -o $(ECO_RESULTS)/5_2_detail_route.odb -o $(KIT)/kit.done handoff
+
+# functional ECO on the ECO stage's final database, into a build of its own
+# Its synthesis of the patched sources is what sign-off compares the final netlist with. The routed database
+# follows from the ECO stage's final one and flow/feco.tcl, which writes the patch's change by hand.
+FECO_BUILD = $(BUILD)/feco
+FECO_RESULTS = $(FECO_BUILD)/results
+FECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' | \
+	sed 's|[^ ]*|$(FECO_SOURCES)/&|g')
+
+$(FECO_RESULTS)/1_synth.v: $(FECO_SOURCES)/design.json $(KIT)/kit.done
+	mkdir -p $(FECO_BUILD)/synth/logs $(FECO_RESULTS)
+	rm -f $(FECO_BUILD)/synth/results/1_1_yosys_canonicalize.rtlil $(FECO_BUILD)/synth/results/1_2_yosys.v
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk NUM_CORES=$(THREADS) \
+		VERILOG_FILES="$(abspath $(FECO_RTL))" WORK_HOME=$(abspath $(FECO_BUILD)/synth) \
+		RESULTS_DIR=$(abspath $(FECO_BUILD)/synth/results) LOG_DIR=$(abspath $(FECO_BUILD)/synth/logs) \
+		REPORTS_DIR=$(abspath $(FECO_BUILD)/synth/reports) OBJECTS_DIR=$(abspath $(FECO_BUILD)/synth/objects) \
+		$(abspath $(FECO_BUILD)/synth/results)/1_2_yosys.v
+	cp $(FECO_BUILD)/synth/results/1_2_yosys.v $@
+
+$(FECO_RESULTS)/5_2_detail_route.odb: $(ECO_RESULTS)/6_final.odb $(STAMPS)/feco.sum $(BACKEND)
+	mkdir -p $(FECO_BUILD)/logs $(FECO_RESULTS)
+	FROZEN_BUILD=$(ECO_BUILD) FLOW_BUILD=$(FECO_BUILD) openroad -exit -no_init -threads $(THREADS) flow/feco.tcl \
+		2>&1 | tee $(FECO_BUILD)/logs/5_3_feco.log
+
+# The ECO stage's final database is made by its own make, so this one is entered after it.
+feco: eco $(FECO_RESULTS)/1_synth.v
+	$(MAKE) --no-print-directory -o $(KIT)/kit.done $(FECO_RESULTS)/5_2_detail_route.odb
+	if [ -e $(FECO_RESULTS)/6_final.odb ] && [ $(FECO_RESULTS)/6_final.odb -ot $(FECO_RESULTS)/5_2_detail_route.odb ]; then \
+		rm -f $(FECO_RESULTS)/6_final* $(FECO_RESULTS)/chirp_acq*; fi
+	$(MAKE) --no-print-directory BUILD=$(FECO_BUILD) -o $(FECO_RESULTS)/5_2_detail_route.odb -o $(KIT)/kit.done handoff
 
 # clock checks on the final layout
 CHECK = CHECK_DB=$(RESULTS)/6_final.odb openroad -exit -no_init -threads $(THREADS)
