@@ -15,7 +15,7 @@ $(eval $(call stamp_rule,eco_tidy,flow/eco_tidy.tcl flow/eco_guides.tcl scripts/
 $(eval $(call stamp_rule,eco_mend,flow/eco_mend.tcl flow/eco_guides.tcl scripts/geometry.tcl))
 $(eval $(call stamp_rule,eco_corner,flow/eco_corner.tcl flow/eco_guides.tcl scripts/geometry.tcl))
 $(eval $(call stamp_rule,eco_port,flow/eco_port.tcl flow/eco_guides.tcl))
-$(eval $(call stamp_rule,feco,flow/feco.tcl flow/eco_guides.tcl))
+$(eval $(call stamp_rule,feco,flow/feco.tcl flow/eco_guides.tcl scripts/geometry.tcl))
 $(eval $(call stamp_rule,eco_setup,flow/eco_setup.tcl flow/eco_guides.tcl flow/eco_held.tcl flow/eco_wires.tcl scripts/geometry.tcl))
 BACKEND = $(STAMPS)/backend.sum $(COMMON)
 SRAMS = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')

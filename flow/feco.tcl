@@ -28,13 +28,11 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] eq "CORE_SPACER"} { odb::dbInst_destroy $inst }
 }
 
-# wires before the change
+# wires before the change, as a checksum of each net's shapes
+source scripts/geometry.tcl
 proc wire_signature {net} {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} { return "" }
-    set box [$wire getBBox]
-    if {$box eq "NULL"} { return "[$wire length]" }
-    return "[$wire getLength] [$wire length] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+    set shapes [lsort [net_shapes $net]]
+    return "[llength $shapes] [zlib crc32 $shapes]"
 }
 
 set wires_before {}
@@ -166,22 +164,56 @@ detailed_route \
     -droute_end_iter 8 \
     -verbose 1
 restore_guides $held
+
+# port trunks
+# Read back, the router drops the Metal4 run from each clock port's pin to its first via (dry run of this
+# stage on f6's routed database: one shape fewer on clk and on pclk), as the ECO stage's last pass found.
+# So the trunks from the ports lose their wires and are routed again alone, as in that pass.
+set port_trunks {}
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getNonDefaultRule] ne "NULL" && [llength [$net getBTerms]] > 0} {
+        lappend port_trunks $net
+    }
+}
+if {[llength $port_trunks] == 0} { error "no trunk from a clock port found" }
+foreach net $port_trunks {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+set others {}
+foreach net [$block getNets] {
+    if {![$net isSpecial] && $net ni $port_trunks} { lappend others $net }
+}
+set held [hold_guides $others]
+set_routing_layers -signal Metal4-Metal5 -clock Metal4-Metal5
+detailed_route \
+    -output_drc $reports/5_3_feco_port_drc.rpt \
+    -droute_end_iter 3 \
+    -verbose 1
+restore_guides $held
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 set antennas [check_antennas -report_file $reports/5_3_feco_antennas.rpt]
 puts "nets with antenna violations: $antennas"
 if {$antennas > 0} { error "the ECO's nets break the antenna rule" }
 if {![design_is_routed]} { error "design has unrouted nets" }
 
 # wires after the change
+foreach net $port_trunks {
+    set name [$net getName]
+    puts "port trunk $name: [expr {[dict get $wires_before $name] eq [wire_signature $net] ? {the same} : {other}}] shapes"
+}
 set changed {}
 foreach net [$block getNets] {
-    if {[$net isSpecial] || $net in $touched} continue
+    if {[$net isSpecial] || $net in $touched || $net in $port_trunks} continue
     set name [$net getName]
     if {![dict exists $wires_before $name] || [dict get $wires_before $name] ne [wire_signature $net]} {
         lappend changed $name
     }
 }
 puts "nets routed: [join [lmap net $touched {$net getName}] { }]"
-puts "other nets with changed wires: [llength $changed] ([join $changed { }])"
+puts "other nets with changed wires: [llength $changed] ([join [lrange $changed 0 9] { }][expr {[llength $changed] > 10 ? { ...} : {}}])"
+foreach name [lrange $changed 0 4] {
+    puts "  $name: [dict get $wires_before $name] before, [wire_signature [$block findNet $name]] after"
+}
 if {[llength $changed] > 0} { error "the router changed wires of nets outside the ECO" }
 report_design_area
 save_stage 5_2_detail_route.odb

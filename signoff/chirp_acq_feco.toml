@@ -14,13 +14,13 @@ sdc = ["build/feco_src/constraints/chirp_acq.sdc"]
 name = "shift"
 sdc = ["build/feco_src/constraints/chirp_acq.sdc"]
 
-# One AND gate joins the settings hold gate's enable and the register reset, and only the nets that it
-# touches are routed again. Every other cell, wire, port, pin and the clock tree stay as the ECO stage left
-# them.
+# One AND gate joins the settings hold gate's enable and the register reset, and only the three nets that it
+# touches are routed, and then the two trunks from the clock ports, which the router damages when it reads
+# them back. Every other cell, wire, port and pin and the clock tree stay as the ECO stage left them.
 [frozen]
 start = "build/flow/eco/results/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "the change adds one gate between the hold gate's enable and its driver, beside the gate, and routes its three nets"
+reason = "the change adds one gate between the hold gate's enable and its driver, beside the gate, routes its three nets and routes the clock port trunks again alone"
 
 [[goal]]
 figure = "cells_added"
@@ -36,7 +36,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 3
+max = 5
 
 # committed hand-off views against the ones that make handoff writes from the routed database
 [[rebuilt]]
