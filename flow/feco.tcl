@@ -72,7 +72,9 @@ while {[llength $pending] > 0} {
 }
 
 # The handshake's enable can rise at presetn once the flops below are reset, while the AND gate must already
-# be closed by then, so its reset input takes the branch of the tree that reaches the first of them earliest.
+# be closed by then, so its reset input takes the branch of the tree that reaches the first of them earliest,
+# among those with a load to spare under the kit's fanout limit of 8 (run f6z7h's first layout put it on a
+# branch with 8 loads, and sign-off read a fanout of 9).
 proc reset_arrival {pin_name} {
     sta::find_timing
     set latest ""
@@ -99,12 +101,15 @@ foreach pattern {u_regs.settings_request$* u_regs.dirty$* u_regs.u_settings_ackn
     set net [$reset_pin getNet]
     if {$net ni $tree} { error "$flop is reset from [$net getName], outside the register reset tree" }
     set arrival [reset_arrival $flop/RESET_B]
-    puts [format "%s/RESET_B on %s: reset at %.3f ns" $flop [$net getName] $arrival]
+    set loads [llength [lsearch -all [lmap iterm [$net getITerms] {$iterm isInputSignal}] 1]]
+    puts [format "%s/RESET_B on %s: reset at %.3f ns, %d loads" $flop [$net getName] $arrival $loads]
+    if {$loads >= 8} continue
     if {$branch eq "" || $arrival < $branch_arrival} {
         set branch $net
         set branch_arrival $arrival
     }
 }
+if {$branch eq ""} { error "every branch that resets the enable's flops has 8 loads" }
 puts "register reset branch for the AND gate: [$branch getName] of [llength $tree] nets"
 
 # the AND gate
