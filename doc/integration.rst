@@ -9,17 +9,21 @@ and the port protocols are given in the specification and the interface
 specification.
 
 Figures name their run. Run f6 is the flow of commit 05cc914 in
-``build/flow``. Run f6z7 is the delivered layout: the ECO stage on f6's
-routed database in ``build/flow/eco``, with the trunks routed in held
-sessions and the setup pass of the run record "ECO trunks over displaced
-signal metal: runs f6z5 to f6z7", judged by ``signoff run
-signoff/chirp_acq_eco.toml`` with the out folder
-``build/signoff/chirp_acq_eco_record`` and by the project's own checks. Its
-timing views were written by the view step of ``flow/finish.tcl`` in the ECO
-build. Sign-off passes every check on f6z7, and so does every own check, the clock-trunk report among them. Run f6y was the delivered layout before it, with an
-ECO stage that routed every trunk again among nets that the router could
-move, and f6u, f6t, f6s and f6e the ones before that; figures of those runs
-below were not measured again on f6z7 unless the text names f6z7.
+``build/flow``, and run f6z7 the ECO stage on f6's routed database in
+``build/flow/eco``, with the trunks routed in held sessions and the setup
+pass of the run record "ECO trunks over displaced signal metal: runs f6z5 to
+f6z7". Run f6z7h is the delivered layout: the functional ECO on f6z7's final
+database in ``build/flow/feco``, which keeps the settings holding register's
+clock gate closed while ``presetn`` is asserted (the run record "Settings
+hold gate closed during presetn: functional ECO run f6z7h"). It adds one AND
+gate and routes its three nets and the two clock port trunks, so the clock
+tree, every other cell and wire and the ports of f6z7 are kept. It is judged
+by ``signoff run signoff/chirp_acq_feco.toml`` with the out folder
+``build/signoff/chirp_acq_feco_record`` and by the project's own checks, and
+its timing views were written by the view step of ``flow/finish.tcl`` in its
+build. Sign-off passes every check on f6z7h, and so does every own check, the clock-trunk report among them. Figures of f6z7 below hold for f6z7h where the
+text says so, and figures of earlier runs (f6y, f6u, f6t, f6s, f6e) were not
+measured again unless the text names a later run.
 
 Ports
 -----
@@ -376,9 +380,15 @@ table at 10 fF.
 Open items
 ----------
 
-Sign-off of run f6z7 passes every check, so the block is signed off by sign-off, and every own check passes on it, the clock-trunk report among them. ``make signoff`` from an empty build folder on a fresh clone rebuilt f6z7 byte for byte and read SIGNOFF PASS again (the run record "Clean rebuild of run f6z7: make signoff from an empty build folder"). The ECO stage still reroutes more nets than it selects, and
-mutant survivors stay listed. Each item stands in ``signoff/pending`` with
-its figure and cause. The flow's own extraction attaches the ``clk`` port
+Sign-off of run f6z7h passes every check, so the block is signed off by
+sign-off, and every own check passes on it, the clock-trunk report among
+them. Its timing, clock, power, IR-drop and keep-out figures equal those of
+f6z7, which ``make signoff`` from an empty build folder on a fresh clone had
+rebuilt byte for byte (the run record "Clean rebuild of run f6z7: make
+signoff from an empty build folder"). The ECO stage still reroutes more nets than it selects,
+mutant survivors stay listed, and the statistics crossing with ``rst_n``
+free rests on the release edges of the reset synchronizer. Each item stands
+in ``signoff/pending`` with its figure and cause. The flow's own extraction attaches the ``clk`` port
 net to the ``pclk`` port buffer's input, where sign-off's extraction and one
 in a fresh session are right; the net is 24 um long and the project's clock
 checks read its lack on every ``clk`` arrival alike ("ECO stage on run f6:
@@ -402,8 +412,15 @@ clock leaves and a full reroute" (run records)).
        their guides (f6y: 9,262, with every trunk routed again)
      - only altered nets rerouted
      - f6z7, sign-off ``frozen``
+   * - statistics crossing with ``rst_n`` free, clocks as a ratio
+     - the crossing proof's task ``snapshot_ratio_rst_n`` fails (a trace of
+       58 steps in which one pclk period spans four clk periods); at the
+       clocks' periods it is proved with the six reset edges that the block
+       gives at the register file, holds with five and fails with four
+     - none
+     - ``make crossing-proof`` on the patched register file
 
-Closed on f6z7 by the ECO stage: the clock-trunk report (0 findings on 955
+Closed on f6z7 by the ECO stage, and kept on f6z7h: the clock-trunk report (0 findings on 955
 trunk and 1,401 leaf nets), the macro clock lead (all nine macros 0.117 to
 0.205 ns ahead of their flops at slow; f6z5: ``u_combine.u_acc2`` at
 0.308 ns), with clk skew 0.587 ns slow, 0.347 ns typical, 0.242 ns fast

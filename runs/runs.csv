@@ -52,3 +52,6 @@ f6z5,ECO stage with the trunks routed in held sessions over signal nets held bel
 f6z6,f6z5's stage with the setup pass before the port pass (lead buffers routed as leaves),39977,GDS; sign-off stopped after its timing checks (setup and hold met); own clock-trunk report 5 findings,0.064,0,0.050,0,,,ECO trunks over displaced signal metal: runs f6z5 to f6z7
 f6z7,f6z6 with the lead trunks routed in a held session (scratch clone; the delivered layout),39977,GDS and whole sign-off with chirp_acq_eco (SIGNOFF PASS; recorded; every own check passes; 2078 nets rerouted),0.057,0,0.050,0,0,1964804,ECO trunks over displaced signal metal: runs f6z5 to f6z7
 f6z7r,f6z7 rebuilt by make signoff from an empty build folder on a fresh clone of commit eb15b8c (274 minutes; every database equal to f6z7's byte for byte),39977,GDS and whole sign-off with chirp_acq_eco (SIGNOFF PASS; record within 2%; every own check passes; 2078 nets rerouted),0.057,0,0.050,0,0,1964804,Clean rebuild of run f6z7: make signoff from an empty build folder
+f6h,trial of the functional ECO stage on f6's routed database (script trial; not delivered),39977,routed; the stage's own wire check passed on its third attempt (clk and pclk shapes kept; 0 other nets changed); sign-off's logic group passed but for frozen whose start it lacked,,,,,,,Settings hold gate closed during presetn: functional ECO run f6z7h
+f6z7h1,functional ECO on f6z7 (first layout: AND gate on a branch with 8 loads),39977,GDS; sign-off stopped during DRC after electrical failed (fanout 9 at fanout11705/X) and every other check that had run passed (slack among them),,,,0,,1964813,Settings hold gate closed during presetn: functional ECO run f6z7h
+f6z7h,functional ECO on f6z7 (the delivered layout),39977,GDS and whole sign-off with chirp_acq_feco (SIGNOFF PASS; recorded; every own check passes; 1 cell added; 3 nets rerouted),0.057,0,0.050,0,0,1964813,Settings hold gate closed during presetn: functional ECO run f6z7h
