@@ -2,7 +2,7 @@
 
 `chirp_acq` is the preamble acquisition engine of a LEO satellite IoT gateway. It finds chirp-spread (LoRa-type) preambles in the eight 500 kHz uplink channels: every symbol-length block of 12-bit I/Q samples is dechirped both ways, transformed by a 128- to 512-point FFT, squared and summed over 2 to 8 symbols, and the persistent down-chirp peaks are paired with the up-chirp peaks into reports of channel, timing, Doppler, score and block number. It is one flat block in IHP SG13G2 with nine SRAM macros, built for 115 MHz at the slow corner with a long-life aging derate.
 
-<img src="doc/layout_routed.png" width="480" alt="routed layout of chirp_acq, run f6z7, which f6z7h changes by one cell">
+<img src="doc/layout_routed.png" width="480" alt="routed layout of chirp_acq, run f6z7h">
 
 The specification is `doc/spec.rst` with `doc/interface.rst`; the integration notes are `doc/integration.rst`, the verification plan `doc/verification.rst` and the review of the plan `doc/design_review.rst`. Runs and their records are in `runs/`; the placement with the macros named and the clock wiring by layer are `doc/layout_placement.png` and `doc/layout_clock.png`.
 
